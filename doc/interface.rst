@@ -74,14 +74,18 @@ each engine sees only its own beats, in order.
 
 Every beat without TLAST carries 32 bytes. A TLAST beat carries the bytes
 ``0`` to ``N-1``, where ``N`` is the number of consecutive ones in TKEEP
-counted from bit 0, and at least 1. So TKEEP should clear bytes only from the
-top byte down, and only on a TLAST beat. A beat that breaks this rule is
-still accepted and is handled as follows:
+counted from bit 0. So TKEEP should clear bytes only from the top byte down,
+and only on a TLAST beat. A beat that breaks this rule is still accepted and
+is handled as follows:
 
 - On a beat without TLAST, TKEEP is ignored and all 32 bytes are taken.
 - On a TLAST beat, the bytes from the lowest cleared TKEEP bit upwards are
   dropped, even where a higher TKEEP bit is set.
-- A TLAST beat with ``tkeep[0]`` clear carries byte 0 alone.
+
+``N`` can be 0. A TLAST beat with ``tkeep[0]`` clear carries no bytes and
+only ends its stream, which can then be a run of full beats or nothing at
+all. The engine returns one empty token word for such a beat (section Token
+word), and the qwords of the beats before it are handled as usual.
 
 Each engine buffers 64 beats and 16 stream ends; a row and its stream end
 are released when the beat's last qword has been read out. A beat whose
@@ -256,7 +260,16 @@ written in SCRATCH and is otherwise ignored.
 The statistics are 32-bit counters that wrap. They count in the ``clk``
 domain inside each engine and are reset by ``rst_n`` and by the clear bit,
 not by ``s_axil_aresetn``. A read returns the counter as it was at the edge
-that takes the read.
+that takes the read. The word of an empty qword adds one to WORDS_OUT and to
+STREAMS and nothing to BYTES_IN, MATCHES or UNMATCHED, because it holds no
+byte and makes no lookup.
+
+STATUS bit 8 is also read as it was at the edge that takes the read. Bits
+``[7:0]`` pass through one ``clk`` register on their way from the engines, so
+they are read as they were one ``clk`` cycle earlier. A core reset still
+shows from its first cycle: every initialised bit reads 0 and every idle bit
+reads 1 while the registered ``rst_n`` is low and in the cycle after it
+rises.
 
 Token word
 ----------
@@ -278,7 +291,7 @@ Each qword (eight byte positions) of a stream gives one 128-bit word.
      - Units used, 0 to 9.
    * - ``[88:85]``
      - byte count
-     - Byte positions of the qword in the stream, 1 to 8.
+     - Byte positions of the qword in the stream, 0 to 8.
    * - ``[91:89]``
      - covered
      - Leading positions of this qword already produced by the match of the
@@ -298,6 +311,10 @@ match may reach up to five positions into the next qword of its stream, and
 that word's covered field then counts them. Positions from ``covered`` to
 ``byte count - 1`` are each either a literal or the start of a match, or are
 inside a match of the same word.
+
+A stream that ends with a TLAST beat without bytes ends with an empty qword,
+whose word has unit count 0, byte count 0, covered 0 and last 1, and all
+units zero. Byte count 0 appears in no other word.
 
 Engine partition
 ----------------
@@ -326,8 +343,9 @@ Its parameter ``BANKS`` (default 8) is never overridden.
        the stream, zero past the stream end.
    * - ``in_count[3:0]``
      - in
-     - Valid bytes of the 13-byte window: 9 to 13 for a qword that is not the
-       last of its stream, 1 to 8 for the last one.
+     - Valid bytes of the 13-byte window: 8 to 13 for a qword that is not the
+       last of its stream, 0 to 8 for the last one. Only the qword before an
+       empty qword has 8 without ``in_last``, and only an empty qword has 0.
    * - ``in_last``
      - in
      - The qword is the last of its stream.
@@ -358,6 +376,15 @@ Its parameter ``BANKS`` (default 8) is never overridden.
 
 An input window that breaks the ``in_count`` rule gives undefined tokens and
 is never produced by ``lzm_staging``.
+
+An empty qword (``in_count`` 0 with ``in_last``) is what ``lzm_staging``
+sends for a TLAST beat without bytes. The qword before it in the same stream
+has no look-ahead bytes and is sent with ``in_count`` 8 and ``in_last`` low.
+The engine looks nothing up for an empty qword and writes no dictionary
+entry for it, and returns its empty token word (section Token word) with the
+same latency as any other word. It is still a qword of the engine, so it
+takes the next position and its turn in the scrub schedule (specification,
+section Match algorithm), and a scrub write that falls due in it is made.
 
 ``in_ready`` rises only when every qword already taken, and the new one, can
 be held in the token FIFO, whatever ``out_ready`` does. The engine never

@@ -8,6 +8,7 @@ module lzm_staging (
   input  logic [255:0] beat_data,
   input  logic         beat_last,
   input  logic [4:0]   beat_final_byte,
+  input  logic         beat_empty,
   output logic         buffer_full,
   output logic         ends_full,
   output logic         qword_valid,
@@ -27,6 +28,7 @@ module lzm_staging (
   logic [1:0]   read_quarter;
   logic [95:0]  end_row;
   logic [79:0]  end_final_byte;
+  logic [15:0]  end_empty;
   logic [3:0]   end_write;
   logic [3:0]   end_read;
   logic [4:0]   ends;
@@ -36,6 +38,7 @@ module lzm_staging (
   logic [3:0]   end_second;
   logic [5:0]   head_row;
   logic [4:0]   head_final_byte;
+  logic         head_empty;
   logic [1:0]   final_quarter;
   logic [2:0]   final_byte;
   logic         row_ends;
@@ -72,6 +75,7 @@ module lzm_staging (
     logic       entry_clk;
     logic [5:0] stored_row;
     logic [4:0] stored_final_byte;
+    logic       stored_empty;
 
     lzm_clock_gate u_gate (
       .clk         (clk),
@@ -83,10 +87,12 @@ module lzm_staging (
     always_ff @(posedge entry_clk) begin
       stored_row <= write_row;
       stored_final_byte <= beat_final_byte;
+      stored_empty <= beat_empty;
     end
 
     assign end_row[6 * entry +: 6] = stored_row;
     assign end_final_byte[5 * entry +: 5] = stored_final_byte;
+    assign end_empty[entry] = stored_empty;
   end
 
   // Copy the oldest end into registers so that the row compare does not wait
@@ -98,9 +104,11 @@ module lzm_staging (
     if (head_load) begin
       head_row <= write_row;
       head_final_byte <= beat_final_byte;
+      head_empty <= beat_empty;
     end else if (end_pop) begin
       head_row <= end_row[6 * end_second +: 6];
       head_final_byte <= end_final_byte[5 * end_second +: 5];
+      head_empty <= end_empty[end_second];
     end
   end
 
@@ -122,11 +130,14 @@ module lzm_staging (
   end
 
   // Count the valid bytes of the window
+  // A TLAST beat without bytes is queued with final byte 0. The qword before
+  // it therefore takes the short look-ahead branch and gets a count of 8, and
+  // the beat gives one qword with a count of 0.
   always_comb begin
     if (qword_final) begin
-      count = {1'b0, final_byte} + 4'd1;
+      count = head_empty ? 4'd0 : {1'b0, final_byte} + 4'd1;
     end else if (ahead_final & (final_byte < 3'd4)) begin
-      count = {1'b0, final_byte} + 4'd9;
+      count = head_empty ? 4'd8 : {1'b0, final_byte} + 4'd9;
     end else begin
       count = 4'd13;
     end

@@ -14,6 +14,7 @@ module lzm_stream_in (
   output logic [255:0] beat_data,
   output logic         beat_last,
   output logic [4:0]   beat_final_byte,
+  output logic         beat_empty,
   input  logic [3:0]   buffer_full,
   input  logic [3:0]   ends_full,
   output logic [3:0]   beat_held
@@ -111,6 +112,7 @@ module lzm_stream_in (
   assign beat_data = head_data;
   assign beat_last = head_last;
   assign beat_final_byte = head_last ? keep_final_byte : 5'd31;
+  assign beat_empty = head_last & !head_keep[0];
 
   // Report beats still held for each engine
   assign beat_held = beat_valid | (skid_full ? 4'b0001 << skid_dest : 4'b0000);

@@ -53,10 +53,13 @@ module lzm_top (
 );
 
   logic         core_rst_n;
+  logic [3:0]   engine_rst_n;
+  logic [3:0]   token_rst_n;
   logic [3:0]   beat_valid;
   logic [255:0] beat_data;
   logic         beat_last;
   logic [4:0]   beat_final_byte;
+  logic         beat_empty;
   logic [3:0]   beat_held;
   logic [3:0]   buffer_full;
   logic [3:0]   ends_full;
@@ -80,7 +83,10 @@ module lzm_top (
   logic [3:0]   init_done;
   logic [3:0]   engine_idle;
   logic [3:0]   idle;
-  logic [3:0]   initialised;
+  logic [3:0]   status_idle;
+  logic [3:0]   status_initialised;
+  logic [3:0]   idle_read;
+  logic [3:0]   initialised_read;
   logic [127:0] stat_bytes;
   logic [127:0] stat_words;
   logic [127:0] stat_matches;
@@ -88,8 +94,30 @@ module lzm_top (
   logic [127:0] stat_streams;
 
   // Register the core reset at the pins
+  (* keep *)
   always_ff @(posedge clk) begin
     core_rst_n <= rst_n;
+  end
+
+  // Copy the reset register for each engine and each token skid buffer
+  // The copies hold equal values, so synthesis would merge them back into one
+  // flop that drives the whole strip. The keep attribute holds them apart.
+  for (genvar engine = 0; engine < 4; engine++) begin : g_reset_copy
+    logic engine_reset_n;
+    logic token_reset_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      engine_reset_n <= rst_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      token_reset_n <= rst_n;
+    end
+
+    assign engine_rst_n[engine] = engine_reset_n;
+    assign token_rst_n[engine] = token_reset_n;
   end
 
   // Input stream
@@ -107,6 +135,7 @@ module lzm_top (
     .beat_data       (beat_data),
     .beat_last       (beat_last),
     .beat_final_byte (beat_final_byte),
+    .beat_empty      (beat_empty),
     .buffer_full     (buffer_full),
     .ends_full       (ends_full),
     .beat_held       (beat_held)
@@ -121,6 +150,7 @@ module lzm_top (
     .beat_data       (beat_data),
     .beat_last       (beat_last),
     .beat_final_byte (beat_final_byte),
+    .beat_empty      (beat_empty),
     .buffer_full     (buffer_full[0]),
     .ends_full       (ends_full[0]),
     .qword_valid     (qword_valid[0]),
@@ -134,7 +164,7 @@ module lzm_top (
 
   lzm_engine u_engine0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[0]),
     .in_valid       (qword_valid[0]),
     .in_ready       (qword_ready[0]),
     .in_data        (qword_data[0]),
@@ -160,7 +190,7 @@ module lzm_top (
 
   lzm_token_out u_token_out0 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (token_rst_n[0]),
     .scan_en     (scan_en),
     .word_valid  (word_valid[0]),
     .word_ready  (word_ready[0]),
@@ -182,6 +212,7 @@ module lzm_top (
     .beat_data       (beat_data),
     .beat_last       (beat_last),
     .beat_final_byte (beat_final_byte),
+    .beat_empty      (beat_empty),
     .buffer_full     (buffer_full[1]),
     .ends_full       (ends_full[1]),
     .qword_valid     (qword_valid[1]),
@@ -195,7 +226,7 @@ module lzm_top (
 
   lzm_engine u_engine1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[1]),
     .in_valid       (qword_valid[1]),
     .in_ready       (qword_ready[1]),
     .in_data        (qword_data[1]),
@@ -221,7 +252,7 @@ module lzm_top (
 
   lzm_token_out u_token_out1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (token_rst_n[1]),
     .scan_en     (scan_en),
     .word_valid  (word_valid[1]),
     .word_ready  (word_ready[1]),
@@ -243,6 +274,7 @@ module lzm_top (
     .beat_data       (beat_data),
     .beat_last       (beat_last),
     .beat_final_byte (beat_final_byte),
+    .beat_empty      (beat_empty),
     .buffer_full     (buffer_full[2]),
     .ends_full       (ends_full[2]),
     .qword_valid     (qword_valid[2]),
@@ -256,7 +288,7 @@ module lzm_top (
 
   lzm_engine u_engine2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[2]),
     .in_valid       (qword_valid[2]),
     .in_ready       (qword_ready[2]),
     .in_data        (qword_data[2]),
@@ -282,7 +314,7 @@ module lzm_top (
 
   lzm_token_out u_token_out2 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (token_rst_n[2]),
     .scan_en     (scan_en),
     .word_valid  (word_valid[2]),
     .word_ready  (word_ready[2]),
@@ -304,6 +336,7 @@ module lzm_top (
     .beat_data       (beat_data),
     .beat_last       (beat_last),
     .beat_final_byte (beat_final_byte),
+    .beat_empty      (beat_empty),
     .buffer_full     (buffer_full[3]),
     .ends_full       (ends_full[3]),
     .qword_valid     (qword_valid[3]),
@@ -317,7 +350,7 @@ module lzm_top (
 
   lzm_engine u_engine3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[3]),
     .in_valid       (qword_valid[3]),
     .in_ready       (qword_ready[3]),
     .in_data        (qword_data[3]),
@@ -343,7 +376,7 @@ module lzm_top (
 
   lzm_token_out u_token_out3 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (token_rst_n[3]),
     .scan_en     (scan_en),
     .word_valid  (word_valid[3]),
     .word_ready  (word_ready[3]),
@@ -375,11 +408,20 @@ module lzm_top (
   assign tok3_data = {35'd0, token_last[3], token_data[3]};
   assign tok3_last = token_last[3];
 
-  // Call an engine idle when nothing is held for it anywhere. Both status
-  // fields follow the registered reset at once, since the units clear one
-  // edge later.
-  assign idle = (engine_idle & staging_idle & token_idle & ~beat_held) | {4{!core_rst_n}};
-  assign initialised = init_done & {4{core_rst_n}};
+  // Call an engine idle when nothing is held for it anywhere
+  assign idle = engine_idle & staging_idle & token_idle & ~beat_held;
+
+  // Register the status bits on their way to lzm_regs at the west end, since
+  // engine 3 is too far away to be read in one cycle. Both fields take the
+  // registered reset before and after this register, so that STATUS shows a
+  // core reset from its first cycle and never shows state from before it.
+  always_ff @(posedge clk) begin
+    status_idle <= idle | {4{!core_rst_n}};
+    status_initialised <= init_done & {4{core_rst_n}};
+  end
+
+  assign idle_read = status_idle | {4{!core_rst_n}};
+  assign initialised_read = status_initialised & {4{core_rst_n}};
 
   // Registers
   lzm_regs u_regs (
@@ -407,8 +449,8 @@ module lzm_top (
     .stat_matches   (stat_matches),
     .stat_unmatched (stat_unmatched),
     .stat_streams   (stat_streams),
-    .init_done      (initialised),
-    .idle           (idle),
+    .init_done      (initialised_read),
+    .idle           (idle_read),
     .core_reset     (!core_rst_n),
     .stat_clear     (stat_clear)
   );

@@ -57,8 +57,8 @@
       "+test=lengths +seed=3",
       "+test=text_banks",
       "+test=same_reach",
-      "+test=wrap_64k",
       "+test=wrap_64k +seed=5",
+      "+test=empty_last +seed=8",
       "+test=scrub_bank",
       "+test=scrub_cancel +seed=6",
       "+test=conflicts",

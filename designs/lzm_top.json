@@ -77,6 +77,7 @@
       "+test=interleave",
       "+test=onebeat",
       "+test=tkeep",
+      "+test=empty_last +seed=11",
       "+test=core_reset",
       "+test=axil_reset",
       "+test=registers",

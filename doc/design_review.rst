@@ -106,3 +106,38 @@ bench) or flow run that covers it.
      - ``B`` is even, the outline follows it, and the size step counts the
        hold buffers.
      - Trial synthesis table of cells against ``B`` in the run records.
+
+Second review
+-------------
+
+A second reading of the plan, after the RTL was written, found the cases
+below. Each is now covered by a directed run, which was seen to fail on a
+design with the fault, and the fix is in the specification, the model and
+the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - A TLAST beat with no valid byte (TKEEP = 0) could not reach an
+       engine, since ``in_count`` ran from 1 to 13. A 32-byte stream ended
+       that way either gained a byte or returned no word with ``tokK_last``.
+     - serious
+     - An empty TLAST beat gives an empty qword (``in_count`` 0 with
+       ``in_last``), which returns one empty token word with last set. The
+       qword before it goes with ``in_count`` 8 and ``in_last`` low.
+     - Engine ``empty_last``, top ``empty_last`` and ``tkeep``.
+   * - 14
+     - The throughput figure was taken at the input, ahead of the 64-beat
+       staging buffers. A design that lost one cycle at each stream end still
+       read 32 bytes per cycle in any run shorter than about 65,000 cycles.
+     - moderate
+     - Both benches measure at the token ports, over a window in which input
+       is still running and every staging buffer holds data.
+     - Top and engine ``workload``, figure ``bytes_per_cycle``.

@@ -47,10 +47,16 @@ Qwords and windows
 ~~~~~~~~~~~~~~~~~~
 
 A stream is cut into qwords of eight byte positions; the last qword holds the
-remaining one to eight bytes. Each qword comes with a 13-byte window
-``D[0..12]``: its own eight bytes and the first five bytes of the next qword
-of the same stream. ``W`` (``in_count``) is the number of valid window bytes,
-9 to 13 for a qword that is not the last of its stream and 1 to 8 for the last.
+remaining one to eight bytes. A stream that ends with an empty TLAST beat
+ends with an empty qword instead, which carries no bytes. Each qword comes
+with a 13-byte window ``D[0..12]``: its own eight bytes and the first five
+bytes of the next qword of the same stream. ``W`` (``in_count``) is the
+number of valid window bytes, 9 to 13 for a qword that is not the last of its
+stream and 1 to 8 for the last. Where the next qword is an empty last one,
+the qword before it has ``W`` = 8 without ``in_last``, and the empty qword
+has ``W`` = 0. The empty qword makes no lookup and no update, but it takes
+its number ``q`` and its turn in the scrub schedule, so a scrub write that
+falls due in it is made.
 ``n = min(W, 8)`` is the number of positions in the qword. Window bytes past
 ``W`` are never compared, so tokens do not depend on them. ``lzm_staging``
 drives look-ahead bytes past the stream end as zero and passes the bytes of a
@@ -251,7 +257,9 @@ Top microarchitecture
 ---------------------
 
 ``rst_n`` is registered once at the pins. The registered reset resets the
-top's logic, drives each engine's ``rst_n``, and gates ``s_axis_tready``.
+top's logic and gates ``s_axis_tready``. Each engine's ``rst_n`` and each
+token skid buffer take their own copy of that register, so that no single
+flop drives the 810 um strip. The copies are kept apart in synthesis.
 
 ``lzm_stream_in`` is a two-entry skid buffer at the south pins, so
 ``s_axis_tready`` comes from a register. It decodes TDEST and the byte count
@@ -265,7 +273,8 @@ holds the row and byte count of each TLAST beat. The read side walks the
 qwords of each beat. It presents qword ``j`` of a beat with the look-ahead
 from quarter ``j + 1`` of the same row or quarter 0 of the next row, reading
 the two macros at once, and waits until that next beat is written unless the
-stream ends first. A beat with ``N`` bytes yields ``ceil(N / 8)`` qwords.
+stream ends first. A beat with ``N`` bytes yields ``ceil(N / 8)`` qwords,
+and an empty TLAST beat (``N`` = 0) yields one empty qword.
 
 ``lzm_token_out`` is a two-entry skid buffer at the north pins for each
 engine, so ``tokK_valid``, ``tokK_data`` and the engine's ``out_ready``
@@ -508,7 +517,8 @@ also decode the words back to bytes.
    * - Run
      - Covers
    * - ``workload``
-     - Sustained text, ``out_ready`` high; prints ``bytes_per_cycle`` and
+     - Four text streams of whole qwords, ``out_ready`` high; prints
+       ``bytes_per_cycle`` (section Throughput figure) and
        ``latency_cycles``, and gives the activity for power.
    * - ``stalls``
      - Random ``out_ready`` and input gaps; words identical to the model's.
@@ -520,8 +530,18 @@ also decode the words back to bytes.
      - The reference sentence; a match at offset 20.
    * - ``same_reach``
      - Matches in lanes 3, 5 and 6 of lengths 6, 3 and 3 with carry 0.
-   * - ``wrap_64k``, twice
-     - A stream past 64 KB, without and with back-pressure and gaps.
+   * - ``wrap_64k``
+     - A stream past 64 KB, first without and then, after a reset, with
+       back-pressure and gaps.
+   * - ``empty_last``
+     - Streams that end in a qword of count 8 without ``in_last`` and an
+       empty last qword, streams that are one empty qword, two empty streams
+       in a row, and an empty qword first after reset and last in the case.
+       Each is followed by a stream that repeats bytes from before it. Every
+       empty qword gives exactly the empty last word, adds one to
+       ``stat_words`` and ``stat_streams`` and nothing to ``stat_bytes``, and
+       the next stream matches nothing from before it. Streamed without and
+       then with back-pressure and gaps.
    * - ``scrub_bank``
      - Two lanes on the scrubbed bank.
    * - ``scrub_cancel``
@@ -539,8 +559,9 @@ also decode the words back to bytes.
    * - Run
      - Covers
    * - ``workload``
-     - Four streams round-robin, every ``tokK_ready`` high; prints
-       ``bytes_per_cycle``.
+     - Four streams of whole beats per engine, beats in TDEST order 0 to 3,
+       every ``tokK_ready`` high; prints ``bytes_per_cycle`` (section
+       Throughput figure).
    * - ``stalls``
      - Random ``tokK_ready`` and TVALID gaps.
    * - ``interleave``
@@ -548,7 +569,16 @@ also decode the words back to bytes.
    * - ``onebeat``
      - Back-to-back one-beat streams to one engine (stream end queue full).
    * - ``tkeep``
-     - Partial and rule-breaking TKEEP on every length modulo 32.
+     - Partial and rule-breaking TKEEP on every length modulo 32, and TLAST
+       beats with ``tkeep[0]`` clear, which carry no bytes.
+   * - ``empty_last``
+     - On every engine, interleaved with normal streams: one full beat and a
+       TLAST beat with TKEEP = 0, a stream that is only such a beat, three
+       full beats and an empty TLAST beat, and two empty streams in a row,
+       with TKEEP values that clear bit 0 but set higher bits. Engine 1 also
+       gets 20 empty streams in a row, more than its stream end queue holds.
+       Streamed with every ``tokK_ready`` high and no gaps, then after a core
+       reset with random ``tokK_ready`` and TVALID gaps.
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic with TVALID high, a beat in the first
        cycle after it; the AXI4-Lite slave keeps serving.
@@ -560,6 +590,69 @@ also decode the words back to bytes.
        one register at one edge, a statistics clear against increments.
    * - ``wrap_64k``, ``engines``
      - Engine cases sent through all four engines.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+Both benches measure ``bytes_per_cycle`` where the tokens leave, because a
+rate taken at the input is set by the testbench as long as a buffer has room.
+The top's staging buffers hold 64 beats per engine, and a design that lost
+one cycle per stream end would fill them by only a quarter beat per stream
+end, so it would take beats at 32 bytes per cycle for hundreds of streams.
+The figure is the sum of the byte count fields of the token
+words transferred on all four ``tokK`` ports (``tokK_valid`` and
+``tokK_ready`` high) inside a window, divided by the cycles of the window.
+
+The window opens at the edge at which the last engine returns the word of the
+last qword of its first beat, and closes at the edge that takes the last beat
+of the case. In it every engine has taken its first beat and has more beats
+coming, the input offers a beat in every cycle, and every ``tokK_ready`` is
+high. The fourth qword of a beat waits for the next beat of its engine, so an
+engine that starts with an empty buffer loses one cycle on its first beat and
+none after it. The window therefore leaves the first beat out.
+
+The workload gives every engine four text streams of 2,560 to 5,888 bytes,
+all in whole beats, so that short TLAST beats do not lower the rate, and each
+engine takes the sizes in another order. Twelve stream ends, three per
+engine, fall inside the window. The engine bench measures in the same way at
+``out_*``: from the edge of its first word to the edge that takes its last
+qword, on four streams of whole qwords with three stream ends inside.
+
+.. list-table:: Throughput figures
+   :header-rows: 1
+
+   * - Level
+     - Window
+     - Bytes out
+     - ``bytes_per_cycle``
+     - Rate taken at the input
+   * - Top
+     - 2,025 cycles
+     - 64,800
+     - 32.000
+     - 32.016
+   * - Top, one idle staging cycle after each stream end
+     - 2,025 cycles
+     - 64,704
+     - 31.953
+     - 32.016
+   * - Engine
+     - 2,037 cycles
+     - 16,296
+     - 8.000
+     - 8.004
+   * - Engine, one idle FIFO cycle after each last word
+     - 2,037 cycles
+     - 16,272
+     - 7.988
+     - 8.004
+
+The rows with an idle cycle were run on a copy of the RTL that was changed
+for the purpose and not kept. The rate at the input does not see the lost
+cycles. In the engine bench the idle cycle also fails the check of
+``out_valid`` against the fixed latency, which was turned off for that row.
+A window that opened at the first word of the last engine would also count
+the first-beat wait of three engines and give 31.988 on the current RTL.
 
 Mutants that no test can catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

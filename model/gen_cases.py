@@ -106,8 +106,9 @@ def search(builder, accept, seed):
 # Engine cases
 
 def case_workload():
+    # Keep every stream to whole qwords, so that short last qwords do not dilute the rate
     source = TextSource(11)
-    return stream_windows([source.text(size) for size in (4096, 4000, 4500, 3788)])
+    return stream_windows([source.text(size) for size in (4096, 4000, 4504, 3784)])
 
 
 def nine_unit_lanes(trace):
@@ -554,6 +555,45 @@ def case_conflicts():
     return stream_windows(streams)
 
 
+def case_empty_last():
+    """Streams that end in an empty qword, each followed by a stream that repeats bytes from before it.
+
+    A stream that does not restart after an empty last qword matches the
+    repeated bytes, and a run of one byte after the empty qwords puts all
+    lanes on one bank, so the scrubbed bank, and with it the qword number,
+    shows in the words.
+    """
+    source = TextSource(97)
+    generator = source.random
+    first = source.text(64)
+    second = first[:40] + source.text(21)
+    third = second[:45] + source.text(30)
+    short = source.text(8)
+    runs = third[:30] + b"a" * 120 + source.text(50)
+    beats = source.text(96)
+    streams = [
+        (b"", True),
+        (source.text(29), False),
+        (first, True),
+        (second, False),
+        (b"", True),
+        (third, False),
+        (short, True),
+        (short * 3 + source.text(13), False),
+        (b"", True),
+        (b"", True),
+        (runs, False),
+        (beats, True),
+        (b"", True),
+        (beats[:64] + bytes(generator.choice(b"ab") for _ in range(150)), False),
+        (b"", True),
+    ]
+    windows = []
+    for stream, empty_end in streams:
+        windows += cut_windows(stream, empty_end=empty_end)
+    return windows
+
+
 def case_reset(seed):
     source = TextSource(seed)
     sizes = [source.random.randint(1, 1500) for _ in range(5)]
@@ -670,6 +710,20 @@ def stream_beats(stream, dest, generator, garbage="random", last_keep=None):
     return beats
 
 
+def empty_end_beats(stream, dest, generator, keep=0, garbage="random"):
+    """Whole beats of a stream, then a TLAST beat that carries no bytes."""
+    if len(stream) % BEAT_BYTES:
+        raise RuntimeError(f"stream of {len(stream)} bytes before an empty TLAST beat")
+    beats = [Beat(stream[start:start + BEAT_BYTES], FULL_KEEP, False, dest)
+             for start in range(0, len(stream), BEAT_BYTES)]
+    if garbage == "zero":
+        data = bytes(BEAT_BYTES)
+    else:
+        data = bytes(generator.randrange(256) for _ in range(BEAT_BYTES))
+    beats.append(Beat(data, keep, True, dest))
+    return beats
+
+
 def interleave(beat_lists, generator):
     beats = []
     queues = [list(reversed(queue)) for queue in beat_lists]
@@ -692,14 +746,19 @@ def top_streams_case(seed, streams_per_engine, largest):
     return interleave(queues, generator)
 
 
-WORKLOAD_STREAM = 4096
+WORKLOAD_STREAMS = [2560, 3584, 4352, 5888]
 
 
 def case_top_workload():
-    # Send whole beats only, so the rate is not diluted by short TLAST beats
+    # Send whole beats only, so the rate is not diluted by short TLAST beats.
+    # Each engine takes the same sizes in another order, so that the engines
+    # end their streams in different rounds until the last.
     source = TextSource(91)
     generator = source.random
-    queues = [stream_beats(source.text(WORKLOAD_STREAM), dest, generator) for dest in range(ENGINES)]
+    queues = []
+    for dest in range(ENGINES):
+        sizes = WORKLOAD_STREAMS[dest:] + WORKLOAD_STREAMS[:dest]
+        queues.append([beat for size in sizes for beat in stream_beats(source.text(size), dest, generator)])
     beats = []
     for round_beats in zip(*queues):
         beats.extend(round_beats)
@@ -747,10 +806,47 @@ def case_top_tkeep():
             beat.keep = keep
         queues[dest] += beats
 
-    # A TLAST beat with tkeep[0] clear carries byte 0 alone
+    # A TLAST beat with tkeep[0] clear carries no bytes
     for keep, size in ((0, 32), (0xFFFFFFFE, 64), (0x80000000, 7), (0xFFFFFFFE, 1)):
         dest = generator.randrange(ENGINES)
         queues[dest] += stream_beats(source.mixed(size), dest, generator, last_keep=keep)
+    return interleave(queues, generator)
+
+
+EMPTY_KEEPS = [0, 0xFFFFFFFE, 0x80000000, 0x0000FFFE]
+
+
+def case_top_empty_last():
+    source = TextSource(98)
+    generator = source.random
+    queues = []
+    for dest in range(ENGINES):
+        queue = []
+        keeps = generator.sample(EMPTY_KEEPS, len(EMPTY_KEEPS))
+
+        # One full beat, then a TLAST beat with no bytes, then a stream that repeats the beat
+        beat = source.text(BEAT_BYTES)
+        queue += stream_beats(source.mixed(generator.randint(1, 100)), dest, generator)
+        queue += empty_end_beats(beat, dest, generator, keeps[0])
+        queue += stream_beats(beat + source.text(generator.randint(1, 80)), dest, generator)
+
+        # A stream that is only a TLAST beat with no bytes
+        queue += empty_end_beats(b"", dest, generator, keeps[1], "zero")
+        queue += stream_beats(beat[:20] + source.text(generator.randint(1, 60)), dest, generator)
+
+        # Three full beats with an empty end, then two empty streams in a row
+        three = source.text(3 * BEAT_BYTES)
+        queue += empty_end_beats(three, dest, generator, keeps[2])
+        queue += empty_end_beats(b"", dest, generator, keeps[3])
+        queue += empty_end_beats(b"", dest, generator, 0, "zero")
+        queue += stream_beats(three[:50] + source.text(generator.randint(1, 120)), dest, generator)
+
+        # More empty streams than the stream end queue holds, on engine 1
+        if dest == 1:
+            for index in range(20):
+                queue += empty_end_beats(b"", dest, generator, EMPTY_KEEPS[index % len(EMPTY_KEEPS)])
+            queue += stream_beats(source.text(70), dest, generator)
+        queues.append(queue)
     return interleave(queues, generator)
 
 
@@ -764,6 +860,7 @@ ENGINE_CASES = {
     "scrub_bank": case_scrub_bank,
     "scrub_cancel": case_scrub_cancel,
     "conflicts": case_conflicts,
+    "empty_last": case_empty_last,
     "reset_a": lambda: case_reset(21),
     "reset_b": lambda: case_reset(22),
 }
@@ -773,6 +870,7 @@ TOP_CASES = {
     "top_interleave": case_top_interleave,
     "top_onebeat": case_top_onebeat,
     "top_tkeep": case_top_tkeep,
+    "top_empty_last": case_top_empty_last,
     "top_reset_a": lambda: top_streams_case(95, (2, 3), 1200),
     "top_reset_b": lambda: top_streams_case(96, (1, 4), 1500),
 }

@@ -105,8 +105,10 @@ def match_units(length, offset):
 
 def pack_word(units, byte_count, covered, last):
     require(len(units) <= MAX_UNITS, f"{len(units)} units in one word")
-    require(1 <= byte_count <= QWORD_BYTES, f"byte count {byte_count}")
+    require(0 <= byte_count <= QWORD_BYTES, f"byte count {byte_count}")
     require(0 <= covered <= MAX_CARRY, f"covered {covered}")
+    if not byte_count:
+        require(last and not units and not covered, "byte count 0 on a word that is not an empty last word")
     word = 0
     for index, unit in enumerate(units):
         word |= unit << UNIT_BITS * index
@@ -130,8 +132,10 @@ def unpack_word(word):
     payload = word & ((1 << UNIT_BITS * MAX_UNITS) - 1)
     if payload >> UNIT_BITS * unit_count:
         raise TokenError("unused units are not zero")
-    if not 1 <= byte_count <= QWORD_BYTES:
+    if byte_count > QWORD_BYTES:
         raise TokenError(f"byte count {byte_count}")
+    if not byte_count and not (last and not unit_count and not covered):
+        raise TokenError("byte count 0 on a word that is not an empty last word")
     if covered > MAX_CARRY:
         raise TokenError(f"covered {covered}")
     units = [word >> UNIT_BITS * index & 0x1FF for index in range(unit_count)]
@@ -215,14 +219,22 @@ class Window:
     last: bool
 
 
-def cut_windows(stream, fill=None, ended=True):
+EMPTY_WINDOW = Window(bytes(WINDOW_BYTES), 0, True)
+
+
+def cut_windows(stream, fill=None, ended=True, empty_end=False):
     """Cut one stream into qword windows.
 
     fill gives the bytes placed after the stream end in the last qword's own
     eight bytes (zero by default). Look-ahead bytes past the end are zero.
     An open stream keeps its final qword back until its look-ahead is known.
+    A stream with empty_end ends in an empty TLAST beat: its bytes fill whole
+    qwords, the final one has no look-ahead and is not last, and one empty
+    last qword follows.
     """
     stream = bytes(stream)
+    if empty_end:
+        require(ended and len(stream) % QWORD_BYTES == 0, f"empty end after {len(stream)} bytes")
     windows = []
     qwords = (len(stream) + QWORD_BYTES - 1) // QWORD_BYTES
     if not ended:
@@ -230,12 +242,14 @@ def cut_windows(stream, fill=None, ended=True):
     for index in range(qwords):
         start = index * QWORD_BYTES
         count = min(len(stream) - start, WINDOW_BYTES)
-        last = ended and start + QWORD_BYTES >= len(stream)
+        last = ended and not empty_end and start + QWORD_BYTES >= len(stream)
         data = bytearray(stream[start:start + count].ljust(WINDOW_BYTES, b"\0"))
         if last and fill is not None:
             for offset in range(count, QWORD_BYTES):
                 data[offset] = fill[(offset - count) % len(fill)]
         windows.append(Window(bytes(data), count, last))
+    if empty_end:
+        windows.append(EMPTY_WINDOW)
     return windows
 
 
@@ -473,6 +487,7 @@ class Engine:
         self.qword = 0
         self.stream_offset = 0
         self.carry = 0
+        self.empty_due = False
         self.pending = []
         self.stats = EngineStats(self.banks)
         self.traces = []
@@ -492,10 +507,12 @@ class Engine:
     def step(self, window, count, last):
         data = bytes(window)
         require(len(data) == WINDOW_BYTES, f"window of {len(data)} bytes")
+        if self.empty_due:
+            require(count == 0 and last, f"count {count} after a qword of count 8 that was not last")
         if last:
-            require(1 <= count <= QWORD_BYTES, f"last qword with count {count}")
+            require(0 <= count <= QWORD_BYTES, f"last qword with count {count}")
         else:
-            require(QWORD_BYTES < count <= WINDOW_BYTES, f"qword with count {count}")
+            require(QWORD_BYTES <= count <= WINDOW_BYTES, f"qword with count {count}")
         qword = self.qword
         absolute = QWORD_BYTES * qword
         position = absolute % POSITION_MODULUS
@@ -625,6 +642,7 @@ class Engine:
         else:
             self.stream_offset = min(stream_offset + 1, STREAM_OFFSET_LIMIT)
             self.carry = next_carry
+        self.empty_due = not last and count == QWORD_BYTES
         self.qword += 1
         trace.next_carry = self.carry
         trace.word = word
@@ -654,7 +672,7 @@ def kept_bytes(beat):
     count = 0
     while count < BEAT_BYTES and beat.keep >> count & 1:
         count += 1
-    return bytes(beat.data[:max(count, 1)])
+    return bytes(beat.data[:count])
 
 
 def steer(beats, engines=ENGINES):
@@ -681,6 +699,26 @@ def engine_feed(streams, open_stream=b""):
     return windows
 
 
+def steer_windows(beats, engines=ENGINES):
+    """Return the qword windows that lzm_staging gives each engine.
+
+    A stream whose TLAST beat carries no bytes ends in an empty qword, so the
+    windows follow the beats and not only the bytes of each stream.
+    """
+    windows = [[] for _ in range(engines)]
+    open_bytes = [bytearray() for _ in range(engines)]
+    for beat in beats:
+        require(0 <= beat.dest < engines, f"TDEST {beat.dest}")
+        kept = kept_bytes(beat)
+        open_bytes[beat.dest] += kept
+        if beat.last:
+            windows[beat.dest] += cut_windows(open_bytes[beat.dest], empty_end=not kept)
+            open_bytes[beat.dest] = bytearray()
+    for engine, data in enumerate(open_bytes):
+        windows[engine] += cut_windows(data, ended=False)
+    return windows
+
+
 class Top:
     """lzm_top: steers beats to four engines and collects their token words."""
 
@@ -688,11 +726,8 @@ class Top:
         self.engines = [Engine(banks) for _ in range(engines)]
 
     def run(self, beats):
-        ended, open_bytes = steer(beats, len(self.engines))
-        words = []
-        for engine, streams, open_stream in zip(self.engines, ended, open_bytes):
-            words.append(engine.run(engine_feed(streams, open_stream)))
-        return words
+        feeds = steer_windows(beats, len(self.engines))
+        return [engine.run(windows) for engine, windows in zip(self.engines, feeds)]
 
 
 # Hex files

@@ -11,10 +11,10 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
-from lzm_model import (BANKS, BEAT_BYTES, QWORD_BYTES, SCRUB_DELAY, Beat, Engine, ModelError, TokenError,
-                       Window, beat_from_value, cut_windows, decode_words, engine_feed, kept_bytes, read_hex,
-                       replay_word, score_candidate, steer, stream_windows, unpack_word, window_from_value,
-                       window_streams)
+from lzm_model import (BANKS, BEAT_BYTES, EMPTY_WINDOW, LAST_FIELD, QWORD_BYTES, SCRUB_DELAY, STREAM_OFFSET_LIMIT,
+                       Beat, Engine, ModelError, Top, TokenError, Window, beat_from_value, cut_windows,
+                       decode_words, engine_feed, kept_bytes, read_hex, replay_word, score_candidate, steer,
+                       steer_windows, stream_windows, unpack_word, window_from_value, window_streams)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -105,8 +105,10 @@ def test_engine_case_files(name):
     assert decode_words(words) == window_streams(windows)
 
     # Check the in_count rule and zero look-ahead past the stream end
-    for window in windows:
-        assert (1 <= window.count <= 8) if window.last else (9 <= window.count <= 13)
+    for index, window in enumerate(windows):
+        assert (0 <= window.count <= 8) if window.last else (8 <= window.count <= 13)
+        if not window.last and window.count == 8:
+            assert windows[index + 1].count == 0 and windows[index + 1].last
         assert all(byte == 0 for byte in window.data[max(window.count, QWORD_BYTES):])
     print(f"{name}: {len(windows)} qwords, {len(window_streams(windows))} streams")
 
@@ -117,8 +119,9 @@ def test_top_case_files(name):
     assert read_hex(case_path("top", name, "len")) == [len(beats)] + [len(engine_words) for engine_words in words]
     ended, open_bytes = steer(beats)
     assert not any(open_bytes)
+    feeds = steer_windows(beats)
     for index in range(4):
-        assert Engine().run(engine_feed(ended[index])) == words[index]
+        assert Engine().run(feeds[index]) == words[index]
         assert decode_words(words[index]) == ended[index]
     print(f"{name}: {len(beats)} beats, streams per engine {[len(streams) for streams in ended]}")
 
@@ -473,8 +476,9 @@ def test_tkeep_rules():
     assert kept_bytes(Beat(data, 0xFFFFFFFF, True, 0)) == data
     assert kept_bytes(Beat(data, 0x0000001F, True, 0)) == data[:5]
     assert kept_bytes(Beat(data, 0xFFFFFFF7, True, 0)) == data[:3]
-    assert kept_bytes(Beat(data, 0xFFFFFFFE, True, 0)) == data[:1]
-    assert kept_bytes(Beat(data, 0, True, 0)) == data[:1]
+    assert kept_bytes(Beat(data, 0x00000001, True, 0)) == data[:1]
+    assert kept_bytes(Beat(data, 0xFFFFFFFE, True, 0)) == b""
+    assert kept_bytes(Beat(data, 0, True, 0)) == b""
 
 
 def test_top_tkeep_case_has_every_kind():
@@ -498,12 +502,19 @@ def test_top_workload_round_robin():
     assert [beat.dest for beat in beats] == [index % 4 for index in range(len(beats))]
     ended, _ = steer(beats)
 
-    # Every beat is whole, the TLAST beat too
+    # Every beat is whole, the TLAST beats too
+    end_beats = []
     for dest in range(4):
         own = [beat for beat in beats if beat.dest == dest]
         assert all(beat.keep == (1 << BEAT_BYTES) - 1 for beat in own)
-        assert [beat.last for beat in own].count(True) == 1 and own[-1].last
-        assert len(ended[dest][0]) == BEAT_BYTES * len(own) == 4096
+        assert own[-1].last and sum(len(stream) for stream in ended[dest]) == BEAT_BYTES * len(own)
+        assert len(ended[dest]) == 4
+        end_beats.append({index for index, beat in enumerate(own) if beat.last})
+
+    # The engines end their streams in different rounds, and three of each engine's ends come before the input stops
+    assert all(len(first & other) == 1 for first in end_beats for other in end_beats if first is not other)
+    assert all(max(ends) == len(beats) // 4 - 1 and len(ends) == 4 for ends in end_beats)
+    print(f"stream ends by round: {[sorted(ends) for ends in end_beats]}")
 
 
 def test_top_onebeat_streams():
@@ -517,6 +528,138 @@ def test_open_stream_keeps_last_qword():
     stream = bytes(range(64))
     windows = engine_feed([], stream)
     assert len(windows) == 7 and all(window.count == 13 and not window.last for window in windows)
+
+
+# Empty last qwords
+
+EMPTY_WORD = 1 << LAST_FIELD
+
+
+class KeepStreamAtEmpty(Engine):
+    """An engine that carries its stream state through an empty last qword."""
+
+    def step(self, window, count, last):
+        offset, carry = self.stream_offset, self.carry
+        word = super().step(window, count, last)
+        if count == 0:
+            self.stream_offset = min(offset + 1, STREAM_OFFSET_LIMIT)
+            self.carry = carry
+        return word
+
+
+class SkipEmptyNumber(Engine):
+    """An engine that does not count an empty qword in its qword number."""
+
+    def step(self, window, count, last):
+        qword = self.qword
+        word = super().step(window, count, last)
+        if count == 0:
+            self.qword = qword
+        return word
+
+
+def test_empty_qword_gives_one_empty_word():
+    source = gen_cases.TextSource(140)
+    stream = source.text(4 * QWORD_BYTES)
+    engine = Engine(trace=True)
+    words = engine.run(cut_windows(stream, empty_end=True))
+    before = [list(map(list, copy)) for copy in engine.dictionary]
+    stats = (engine.stats.words, engine.stats.streams, engine.stats.bytes_in)
+
+    # Only the empty qword is last, and the qword before it has no look-ahead
+    assert [(trace.count, trace.last) for trace in engine.traces] == [(13, False)] * 3 + [(8, False), (0, True)]
+    assert words[-1] == EMPTY_WORD
+    assert unpack_word(words[-2]).byte_count == 8 and not unpack_word(words[-2]).last
+    assert decode_words(words) == [stream]
+
+    # One more empty stream adds a word and a stream end, no bytes and no dictionary write
+    assert engine.step(EMPTY_WINDOW.data, 0, True) == EMPTY_WORD
+    assert (engine.stats.words, engine.stats.streams, engine.stats.bytes_in) == (stats[0] + 1, stats[1] + 1, stats[2])
+    assert [list(map(list, copy)) for copy in engine.dictionary] == before
+    assert engine.stream_offset == 0 and engine.carry == 0 and engine.qword == 6
+
+
+def test_top_empty_tlast_beats():
+    data = bytes(range(1, 33))
+    source = gen_cases.TextSource(141)
+    beat = source.text(BEAT_BYTES)
+
+    # One full beat, then a TLAST beat with TKEEP = 0
+    feeds = steer_windows([Beat(beat, 0xFFFFFFFF, False, 2), Beat(data, 0, True, 2)])
+    assert [(window.count, window.last) for window in feeds[2]] == [(13, False)] * 3 + [(8, False), (0, True)]
+    assert feeds[2][3].data == beat[24:] + bytes(5)
+
+    # A stream that is only a TLAST beat with TKEEP = 0
+    words = Top().run([Beat(data, 0xFFFFFFFE, True, 1)])
+    assert words == [[], [EMPTY_WORD], [], []]
+
+
+def test_empty_last_case_restarts_streams():
+    windows, words = load_engine_case("empty_last")
+    assert Engine().run(windows) == words
+
+    # Both kinds of empty end, each followed by a stream with bytes
+    empties = [index for index, window in enumerate(windows) if window.count == 0]
+    after_eight = [index for index in empties if windows[index - 1].count == 8 and not windows[index - 1].last]
+    alone = [index for index in empties if index == 0 or windows[index - 1].last]
+    assert after_eight and alone and sorted(after_eight + alone) == empties
+    followed = [index for index in empties if index + 1 < len(windows) and windows[index + 1].count]
+    assert set(after_eight) & set(followed) and set(alone) & set(followed)
+    assert all(words[index] == EMPTY_WORD for index in empties)
+
+    # An engine that keeps the stream state through an empty last qword
+    # changes the stream after it. After an empty stream alone the state is
+    # already at its start, so there the qword number is what shows.
+    def following(index):
+        end = next(later for later in range(index + 1, len(windows)) if windows[later].last)
+        return set(range(index + 1, end + 1))
+
+    kept = KeepStreamAtEmpty().run(windows)
+    skipped = SkipEmptyNumber().run(windows)
+    changed_kept = {index for index in range(len(words)) if kept[index] != words[index]}
+    changed_skipped = {index for index in range(len(words)) if skipped[index] != words[index]}
+    print(f"empty qwords {empties}, words changed by a kept stream state {sorted(changed_kept)}, "
+          f"by an unnumbered empty qword {sorted(changed_skipped)}")
+    assert any(following(index) & changed_kept for index in after_eight if index in followed)
+    assert any(following(index) & changed_skipped for index in alone if index in followed)
+
+
+def test_top_empty_last_case_has_every_kind():
+    beats, words = load_top_case("top_empty_last")
+    empty = [index for index, beat in enumerate(beats) if beat.last and not beat.keep & 1]
+    kinds = {}
+    for index in empty:
+        dest = beats[index].dest
+        previous = next((beat for beat in reversed(beats[:index]) if beat.dest == dest), None)
+        kind = "after_beat" if previous is not None and not previous.last else "alone"
+        kinds.setdefault(kind, set()).add(dest)
+    assert kinds["after_beat"] == set(range(4)) and kinds["alone"] == set(range(4))
+    assert {beats[index].keep for index in empty} == set(gen_cases.EMPTY_KEEPS)
+    assert any(any(beats[index].data) for index in empty)
+
+    # Engine 1 gets more empty streams in a row than the stream end queue holds
+    own = [beat for beat in beats if beat.dest == 1]
+    longest = run = 0
+    for beat in own:
+        run = run + 1 if beat.last and not beat.keep & 1 else 0
+        longest = max(longest, run)
+    assert longest > 16
+    for dest in range(4):
+        assert sum(word == EMPTY_WORD for word in words[dest]) == sum(beats[index].dest == dest for index in empty)
+    print(f"{len(empty)} empty TLAST beats, longest run on engine 1 {longest}")
+
+
+def test_empty_qword_takes_its_scrub_turn():
+    # The empty qword is numbered like any other, so the scrubber reads in it
+    # and a stale row found three qwords earlier is invalidated in it
+    source = gen_cases.TextSource(142)
+    windows = cut_windows(source.text(30000))
+    windows += [EMPTY_WINDOW] * 2048
+    engine, words = traced(windows)
+    landed = [trace for trace in engine.traces if trace.count == 0 and trace.scrub_write]
+    assert all(word == EMPTY_WORD for word in words[-2048:])
+    assert len(landed) >= 16
+    print(f"scrub writes in empty qwords: {len(landed)}")
 
 
 # Checks that must fail
@@ -557,8 +700,31 @@ def test_wrong_offset_changes_bytes():
 def test_model_refuses_bad_windows():
     engine = Engine()
     with pytest.raises(ModelError):
-        engine.step(bytes(13), 8, False)
+        engine.step(bytes(13), 7, False)
     with pytest.raises(ModelError):
         engine.step(bytes(13), 9, True)
     with pytest.raises(ModelError):
         engine.step(bytes(12), 5, True)
+    with pytest.raises(ModelError):
+        engine.step(bytes(13), 0, False)
+
+    # A qword of count 8 that is not last must be followed by the empty last qword
+    engine.step(bytes(13), 8, False)
+    with pytest.raises(ModelError):
+        engine.step(bytes(13), 5, True)
+    with pytest.raises(ModelError):
+        cut_windows(bytes(12), empty_end=True)
+
+
+@pytest.mark.parametrize("change", ["not_last", "units", "covered"])
+def test_decoder_rejects_bad_empty_words(change):
+    words = [EMPTY_WORD]
+    if change == "not_last":
+        words = [EMPTY_WORD ^ 1 << LAST_FIELD, EMPTY_WORD]
+    elif change == "units":
+        words = [EMPTY_WORD | 1 << 81 | ord("x")]
+    elif change == "covered":
+        words = [EMPTY_WORD | 1 << 89]
+    assert decode_words([EMPTY_WORD]) == [b""]
+    with pytest.raises(TokenError):
+        decode_words(words)

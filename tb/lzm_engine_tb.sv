@@ -124,8 +124,10 @@ module lzm_engine_tb;
         window[i] = in_mem[k][8 * i +: 8];
       for (int i = 0; i < 8; i++)
         data[i] = window[i];
-      if (count < 1 || count > 13 || last != (count <= 8) || in_mem[k][111:109] != '0)
+      if (count > 13 || (last ? count > 8 : count < 8) || in_mem[k][111:109] != '0)
         fail($sformatf("case %s qword %0d has count %0d and last %0b", name, k, count, last));
+      if (!last && count == 8 && (k + 1 >= case_qwords || in_mem[k + 1][107:104] != '0 || !in_mem[k + 1][108]))
+        fail($sformatf("case %s qword %0d has count 8 without an empty last qword after it", name, k));
       if (!last && k + 1 >= case_qwords)
         fail($sformatf("case %s ends inside a stream", name));
       if (!last)
@@ -164,6 +166,7 @@ module lzm_engine_tb;
   int exited;
   int take_edge [MAX_QWORDS];
   int exit_edge [MAX_QWORDS];
+  int exit_bytes [MAX_QWORDS];
   int first_seen [MAX_QWORDS];
   int latency;
   int latency_max;
@@ -409,6 +412,7 @@ module lzm_engine_tb;
         if (problem != "")
           fail(problem);
         exit_edge[exited] = cycle;
+        exit_bytes[exited] = int'(byte_count(out_data));
         exited++;
         if (exited == case_qwords / 2)
           $display("half of the words out at cycle %0d", cycle);
@@ -503,22 +507,43 @@ module lzm_engine_tb;
   endtask
 
   // Check what a directed case was written to show
-  task automatic case_checks();
-    if (test_name == "lane7" && decoder.most_units != 9)
+  task automatic case_checks(string name);
+    if (name == "lane7" && decoder.most_units != 9)
       fail($sformatf("no word of case lane7 uses nine units (most %0d)", decoder.most_units));
-    if (test_name == "lengths" && decoder.last_sizes[8:1] != 8'hFF)
+    if (name == "lengths" && decoder.last_sizes[8:1] != 8'hFF)
       fail($sformatf("case lengths ends streams with byte counts %b only", decoder.last_sizes[8:1]));
-    if (test_name == "wrap_64k" && decoder.sent.size() <= 65536)
+    if (name == "wrap_64k" && decoder.sent.size() <= 65536)
       fail("case wrap_64k does not pass 64 KB");
-    if (test_name == "conflicts") begin
+    if (name == "empty_last")
+      check_empty_ends();
+    if (name == "conflicts") begin
       int lost = 0;
       for (int k = 0; k < case_qwords; k++)
         lost += qword_unmatched[k];
       if (lost == 0)
         fail("case conflicts gives no unmatched lookup");
     end
-    if (test_name == "text_banks")
+    if (name == "text_banks")
       check_reference_match();
+  endtask
+
+  // Find both kinds of empty last qword, each followed by a stream with bytes
+  task automatic check_empty_ends();
+    int after_full = 0;
+    int alone = 0;
+    for (int k = 0; k < case_qwords; k++) begin
+      bit followed = k + 1 < case_qwords && qword_bytes[k + 1] > 0;
+      if (qword_bytes[k] != 0)
+        continue;
+      if (k > 0 && !qword_last[k - 1])
+        after_full += followed;
+      else
+        alone += followed;
+    end
+    if (after_full == 0 || alone == 0)
+      fail($sformatf("case empty_last has %0d empty qwords after a qword of count 8 and %0d alone, followed by bytes",
+                     after_full, alone));
+    $display("empty last qwords followed by a stream: %0d after a qword of count 8, %0d alone", after_full, alone);
   endtask
 
   // Find the sentence of the reference example and its match of distance 20
@@ -542,6 +567,28 @@ module lzm_engine_tb;
     if (!matched)
       fail("the second 'sentence' of the reference example is not matched at distance 20");
     $display("reference example matched at distance 20");
+  endtask
+
+  // Stream one case and check its words, counters and purpose
+  task automatic stream_test(string name, bit gaps);
+    load_case(name);
+    input_gaps = gaps;
+    output_stalls = gaps;
+    watchdog = cycle + 2000 + (gaps ? 12 : 2) * case_qwords;
+    start_feeding();
+
+    // Clear the counters once in mid-traffic on a stalled run
+    if (gaps) begin
+      while (taken < case_qwords / 3)
+        cycles(1);
+      cfg_stat_clear = 1'b1;
+      step();
+      cfg_stat_clear = 1'b0;
+      $display("statistics cleared at cycle %0d", cycle);
+    end
+    drain();
+    final_checks(!gaps);
+    case_checks(name);
   endtask
 
   // Stream a case with the reset of the engine in mid-traffic
@@ -572,6 +619,25 @@ module lzm_engine_tb;
     watchdog = cycle + 1000 + 12 * case_qwords;
     drain();
     final_checks(1'b1);
+  endtask
+
+  // Count the bytes of the words that leave from the first word out to the last qword taken
+  task automatic measure_throughput();
+    int window_start = exit_edge[0];
+    int window_cycles = last_take - window_start;
+    longint window_bytes = 0;
+    int window_ends = 0;
+    if (window_cycles < 256)
+      fail($sformatf("throughput window of %0d cycles", window_cycles));
+    for (int k = 0; k < case_qwords; k++)
+      if (exit_edge[k] > window_start && exit_edge[k] <= last_take) begin
+        window_bytes += exit_bytes[k];
+        window_ends += qword_last[k];
+      end
+    $display("throughput window edges %0d to %0d: %0d cycles, %0d bytes out, %0d stream ends", window_start + 1,
+             last_take, window_cycles, window_bytes, window_ends);
+    $display("input side: %0.3f bytes per cycle taken at in_*", real'(bytes_taken) / real'(last_take - first_take));
+    $display("FIGURE bytes_per_cycle %0.3f", real'(window_bytes) / real'(window_cycles));
   endtask
 
   initial begin
@@ -653,32 +719,18 @@ module lzm_engine_tb;
       watchdog = 200000;
       reset_test();
     end else begin
-      load_case(case_name);
-      input_gaps = seeded || test_name == "stalls";
-      output_stalls = input_gaps;
-      watchdog = cycle + 2000 + (input_gaps ? 12 : 2) * case_qwords;
-      start_feeding();
-
-      // Clear the counters once in mid-traffic on a stalled run
-      if (input_gaps) begin
-        while (taken < case_qwords / 3)
-          cycles(1);
-        cfg_stat_clear = 1'b1;
-        step();
-        cfg_stat_clear = 1'b0;
-        $display("statistics cleared at cycle %0d", cycle);
+      // Stream these cases without gaps before the seeded pass, so that one run covers both
+      if (seeded && (test_name == "wrap_64k" || test_name == "empty_last")) begin
+        stream_test(case_name, 1'b0);
+        apply_reset(4);
       end
-      drain();
-      final_checks(!input_gaps);
-      case_checks();
+      stream_test(case_name, seeded || test_name == "stalls");
     end
 
     if (test_name == "workload") begin
-      if (last_take <= first_take)
-        fail("workload took fewer than two qwords");
       if (latency_max > LATENCY_LIMIT)
         fail($sformatf("latency %0d cycles", latency_max));
-      $display("FIGURE bytes_per_cycle %0.3f", real'(bytes_taken) / real'(last_take - first_take));
+      measure_throughput();
       $display("FIGURE latency_cycles %0d", latency_max);
     end
     $display("BENCH PASS");

@@ -143,6 +143,8 @@ package lzm_tb_pkg;
 
       if (word[127:93] != '0)
         return $sformatf("word %0d has reserved bits set", k);
+      if (n == 0 && word != 128'd1 << 92)
+        return $sformatf("word %0d of an empty qword is %032x, not the empty last word", k, word);
       if (units > 9)
         return $sformatf("word %0d has unit count %0d", k, units);
       if (int'(byte_count(word)) != n)

@@ -155,7 +155,7 @@ module lzm_top_tb;
       return 32;
     while (count < 32 && in_mem[beat][256 + count])
       count++;
-    return (count == 0) ? 1 : count;
+    return count;
   endfunction
 
   // Read one top case
@@ -199,6 +199,8 @@ module lzm_top_tb;
 
     for (int j = 0; j < qwords; j++) begin
       int count = int'(engine_in[j][107:104]);
+      if (count == 0)
+        fail($sformatf("engine case %s has an empty qword, which this conversion to beats does not give", name));
       for (int i = 0; i < 8 && i < count; i++)
         stream.push_back(engine_in[j][8 * i +: 8]);
       if (engine_in[j][108]) begin
@@ -245,7 +247,7 @@ module lzm_top_tb;
       if (in_mem[b][295:291] != '0)
         fail($sformatf("case %s beat %0d has reserved bits set", name, b));
       beat_bytes[b] = count;
-      beat_qwords[b] = (count + 7) / 8;
+      beat_qwords[b] = (count == 0) ? 1 : (count + 7) / 8;
       for (int i = 0; i < beat_qwords[b]; i++) begin
         byte unsigned data [8];
         int j = decoder[k].qwords();
@@ -311,6 +313,7 @@ module lzm_top_tb;
   int accepted_qwords [ENGINES];
   int received [ENGINES];
   int exit_edge [ENGINES][MAX_WORDS];
+  int exit_bytes [ENGINES][MAX_WORDS];
   bit held [ENGINES];
   bit word_seen [ENGINES];
   logic [127:0] held_data [ENGINES];
@@ -469,6 +472,7 @@ module lzm_top_tb;
           if (problem != "")
             fail($sformatf("tok%0d: %s", k, problem));
           exit_edge[k][received[k]] = cycle;
+          exit_bytes[k][received[k]] = int'(byte_count(tok_data[k]));
           received[k]++;
         end
         held[k] = tok_valid[k] && !tok_ready[k] && !reset_low;
@@ -1110,6 +1114,60 @@ module lzm_top_tb;
     final_checks();
   endtask
 
+  // Sum the bytes of the token words that leave all four engines after each
+  // engine has returned its first beat, until the last beat is taken. The
+  // fourth qword of a beat waits for the next beat, so an engine that starts
+  // with an empty buffer loses a cycle on its first beat and none after.
+  task automatic measure_throughput();
+    int window_start = 0;
+    int window_cycles;
+    longint window_bytes = 0;
+    int window_ends = 0;
+    for (int k = 0; k < ENGINES; k++) begin
+      int j = 0;
+      while (j < received[k] && qword_beat[k][j] == qword_beat[k][0])
+        j++;
+      if (j == 0)
+        fail($sformatf("workload gave no word on tok%0d", k));
+      else if (exit_edge[k][j - 1] > window_start)
+        window_start = exit_edge[k][j - 1];
+    end
+    window_cycles = last_accept - window_start;
+    if (window_cycles < 256)
+      fail($sformatf("throughput window of %0d cycles", window_cycles));
+    for (int k = 0; k < ENGINES; k++)
+      for (int j = 0; j < received[k]; j++)
+        if (exit_edge[k][j] > window_start && exit_edge[k][j] <= last_accept) begin
+          window_bytes += exit_bytes[k][j];
+          window_ends += qword_last[k][j];
+        end
+    $display("throughput window edges %0d to %0d: %0d cycles, %0d bytes out, %0d stream ends", window_start + 1,
+             last_accept, window_cycles, window_bytes, window_ends);
+    $display("input side: %0.3f bytes per cycle taken at s_axis", real'(bytes_accepted) / real'(last_accept - first_accept));
+    $display("FIGURE bytes_per_cycle %0.3f", real'(window_bytes) / real'(window_cycles));
+  endtask
+
+  // Find TLAST beats without bytes, after a full beat and alone, on more than one TDEST
+  function automatic void check_empty_ends();
+    bit [ENGINES-1:0] after_full = '0;
+    bit [ENGINES-1:0] alone = '0;
+    bit [ENGINES-1:0] open_stream = '0;
+    for (int b = 0; b < case_beats; b++) begin
+      int k = dest_of(b);
+      if (in_mem[b][288] && bytes_of(b) == 0) begin
+        if (open_stream[k])
+          after_full[k] = 1'b1;
+        else
+          alone[k] = 1'b1;
+      end
+      open_stream[k] = !in_mem[b][288];
+    end
+    if ($countones(after_full) < 2 || $countones(alone) < 2)
+      fail($sformatf("case %s has empty TLAST beats after a full beat on engines %b and alone on %b", case_name,
+                     after_full, alone));
+    $display("empty TLAST beats after a full beat on engines %b, alone on %b", after_full, alone);
+  endfunction
+
   initial begin
     int seed;
     bit seeded;
@@ -1219,6 +1277,12 @@ module lzm_top_tb;
       "stalls": stream_case(case_name, 1'b1, 1);
       "onebeat": onebeat_test(case_name);
       "core_reset": core_reset_test();
+      "empty_last": begin
+        stream_case(case_name, 1'b0, 0);
+        check_empty_ends();
+        reset_core();
+        stream_case(case_name, 1'b1, 1);
+      end
       "axil_reset": axil_reset_test(case_name);
       "registers": begin
         register_test();
@@ -1238,11 +1302,8 @@ module lzm_top_tb;
       default: stream_case(case_name, seeded, seeded ? 1 : 0);
     endcase
 
-    if (test_name == "workload") begin
-      if (last_accept <= first_accept)
-        fail("workload took fewer than two beats");
-      $display("FIGURE bytes_per_cycle %0.3f", real'(bytes_accepted) / real'(last_accept - first_accept));
-    end
+    if (test_name == "workload")
+      measure_throughput();
     $display("BENCH PASS");
     $finish;
   end

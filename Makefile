@@ -188,3 +188,6 @@ early-lzm_engine: build/lzm_engine/detail.odb
 
 early-lzm_top: build/lzm_top/detail.odb
 	signoff run signoff/lzm_top.toml --early build/lzm_top/detail.odb
+
+# Stage rules kept in their own files
+include $(sort $(wildcard mk/*.mk))

@@ -18,6 +18,7 @@ channel_wide.tcl        check_utilization lzm_top   - channel u_engine2 to u_eng
 padding_neighbour.tcl   check_rules      lzm_engine 1 padding:
 m7_reserved_wire.tcl    check_rules      lzm_top    1 reserved M7 tracks: 1 violations
 clock_on_m3.tcl         check_rules      lzm_top    - clock layers: 1 violations
+flat_timing_foreign.spef check_flat_timing lzm_top  - drivers have no parasitics
 "
 
 failures=()
@@ -32,6 +33,22 @@ while read -r file check level placed expected; do
   fi
   if [ $check = check_four_state ]; then
     scripts/check_four_state.sh $level --case $cases/$file > $log 2>&1
+  elif [ $check = check_flat_timing ]; then
+    # Time the placed netlists with the case as every level's parasitics
+    standin=build/signoffcfg/flat
+    mkdir -p $standin
+    : > $log
+    for netlist_level in lzm_top lzm_engine; do
+      if [ ! $standin/$netlist_level.v -nt build/$netlist_level/detail.odb ]; then
+        rm -f $standin/$netlist_level.v
+        openroad -no_init -exit -threads 4 <(printf '%s\n' "read_db build/$netlist_level/detail.odb" \
+          "write_verilog $standin/$netlist_level.v") >> $log 2>&1
+      fi
+    done
+    [ -s $standin/lzm_top.v ] && [ -s $standin/lzm_engine.v ] &&
+      CORNER=SS TOP_NETLIST=$standin/lzm_top.v ENGINE_NETLIST=$standin/lzm_engine.v \
+      TOP_SPEF=$cases/$file ENGINE_SPEF=$cases/$file \
+      timeout 1800 sta -no_splash -no_init -threads 4 -exit scripts/$check.tcl >> $log 2>&1
   else
     if [ ! -r build/$level/detail.odb ]; then
       failures+=("$case_name: no build/$level/detail.odb")

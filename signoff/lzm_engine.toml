@@ -26,6 +26,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chained by location after global placement"
 
+[[allow]]
+what = "constant_output"
+names = [
+  "out_data[93]", "out_data[94]", "out_data[95]", "out_data[96]", "out_data[97]", "out_data[98]", "out_data[99]",
+  "out_data[100]", "out_data[101]", "out_data[102]", "out_data[103]", "out_data[104]", "out_data[105]", "out_data[106]",
+  "out_data[107]", "out_data[108]", "out_data[109]", "out_data[110]", "out_data[111]", "out_data[112]", "out_data[113]",
+  "out_data[114]", "out_data[115]", "out_data[116]", "out_data[117]", "out_data[118]", "out_data[119]", "out_data[120]",
+  "out_data[121]", "out_data[122]", "out_data[123]", "out_data[124]", "out_data[125]", "out_data[126]", "out_data[127]",
+]
+reason = "bits 127 to 93 of the token word are reserved and defined as zero by the interface"
+
 # The reset and the two handshake inputs that reach logic before a register come from top
 # registers close by, and leave the engine the rest of the period for its reset tree, credit
 # counter and FIFO pop.

@@ -1,5 +1,9 @@
-include = "signoff/lzm_top.limits.toml"
+include = ["signoff/lzm_top.limits.toml", "signoff/lzm_top.bumps.toml"]
 design = "designs/lzm_top.json"
+
+# The AXI4-Lite clock is the core clock divided by two in the chip's clock controller, with its
+# rising edges on every other core clock edge, so paths between the two are timed as synchronous.
+related_clocks = [["axil_clk", "clk"]]
 
 [[mode]]
 name = "func"
@@ -26,6 +30,9 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.v"]
 
+# Each engine counts in power and IR drop with the power of its own whole run, which signoff finds
+# under build/signoff by this GDS and which includes its 16 register files, so power.macro_mw
+# gives it no figure.
 [[macro]]
 name = "lzm_engine"
 lef = "build/lzm_engine/lzm_engine.lef"
@@ -37,3 +44,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chained by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "tok*_data[93]", "tok*_data[94]", "tok*_data[95]", "tok*_data[96]", "tok*_data[97]", "tok*_data[98]", "tok*_data[99]",
+  "tok*_data[100]", "tok*_data[101]", "tok*_data[102]", "tok*_data[103]", "tok*_data[104]", "tok*_data[105]", "tok*_data[106]",
+  "tok*_data[107]", "tok*_data[108]", "tok*_data[109]", "tok*_data[110]", "tok*_data[111]", "tok*_data[112]", "tok*_data[113]",
+  "tok*_data[114]", "tok*_data[115]", "tok*_data[116]", "tok*_data[117]", "tok*_data[118]", "tok*_data[119]", "tok*_data[120]",
+  "tok*_data[121]", "tok*_data[122]", "tok*_data[123]", "tok*_data[124]", "tok*_data[125]", "tok*_data[126]", "tok*_data[127]",
+]
+reason = "bits 127 to 93 of every token word are reserved and defined as zero by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the register slave answers every write and read with OKAY, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32 bits wide and word addressed, so address bits 1 and 0 are ignored as the interface states"

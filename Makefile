@@ -30,7 +30,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 RULES := flow/rules.tcl
 ENGINE_VIEWS := build/lzm_engine/lzm_engine.lef $(foreach corner,SS TT FF,build/lzm_engine/lzm_engine_$(corner).lib)
 
-.PHONY: all ci ci-model ci-function ci-early ci-checks check-four-state check-cases check-scan-shift check-scan-shift-cases lzm_engine-cts lzm_engine-route ci-flow check-floorplan check-floorplan-cases check-placed-cases early-lzm_engine early-lzm_top \
+.PHONY: all ci ci-model ci-function ci-early ci-checks check-four-state check-cases check-scan-shift check-scan-shift-cases lzm_engine-cts lzm_engine-global_route lzm_engine-route ci-flow check-floorplan check-floorplan-cases check-placed-cases early-lzm_engine early-lzm_top \
   $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) clean,$(level)-$(stage))) lzm_engine-abstract
 
 all: lzm_engine-report lzm_top-report
@@ -73,19 +73,27 @@ build/%/reports/placed_timing.rpt: build/%/detail.odb flow/report.tcl $(COMMON) 
 	@head -3 $@
 	@head -2 build/$*/reports/density.rpt
 
-# Engine clock tree and routing (the top's are not written yet)
+# Engine clock tree, global routing with repair, and detailed routing with fill
 lzm_engine-cts: build/lzm_engine/cts.odb
+lzm_engine-global_route: build/lzm_engine/global_route.odb
 lzm_engine-route: build/lzm_engine/route.odb
 
 build/lzm_engine/cts.odb: build/lzm_engine/detail.odb flow/cts.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
 	$(call run_step,lzm_engine,cts,LEVEL=lzm_engine $(OPENROAD) flow/cts.tcl)
 
-build/lzm_engine/route.odb: build/lzm_engine/cts.odb flow/route.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
+build/lzm_engine/global_route.odb: build/lzm_engine/cts.odb flow/global_route.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
+	$(call run_step,lzm_engine,global_route,LEVEL=lzm_engine $(OPENROAD) flow/global_route.tcl)
+
+build/lzm_engine/route.odb: build/lzm_engine/global_route.odb flow/route.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
 	$(call run_step,lzm_engine,route,LEVEL=lzm_engine $(OPENROAD) flow/route.tcl)
 
-# Early engine abstract for the top: the layout abstract and one timing view a corner, each in its own session
-build/lzm_engine/lzm_engine_%.lib: build/lzm_engine/detail.odb flow/abstract.tcl $(COMMON) constraints/lzm_engine_func.sdc
-	$(call run_step,lzm_engine,abstract_$*,LEVEL=lzm_engine CORNER=$* $(OPENROAD) flow/abstract.tcl)
+# Engine abstract for the top: the layout abstract and one timing view a corner, each in its own
+# session, from the routed engine, or from the placed one when only CI goals are made
+ENGINE_ABSTRACT_STAGE ?= $(if $(filter-out ci ci-%,$(or $(MAKECMDGOALS),all)),final,detail)
+ENGINE_ABSTRACT_INPUTS := build/lzm_engine/$(ENGINE_ABSTRACT_STAGE).odb $(if $(filter final,$(ENGINE_ABSTRACT_STAGE)),build/lzm_engine/final.spef)
+
+build/lzm_engine/lzm_engine_%.lib: $(ENGINE_ABSTRACT_INPUTS) flow/abstract.tcl $(COMMON) constraints/lzm_engine_func.sdc
+	$(call run_step,lzm_engine,abstract_$*,LEVEL=lzm_engine CORNER=$* STAGE=$(ENGINE_ABSTRACT_STAGE) $(OPENROAD) flow/abstract.tcl)
 
 build/lzm_engine/lzm_engine.lef: build/lzm_engine/lzm_engine_SS.lib
 	@test -f $@

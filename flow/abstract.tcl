@@ -2,21 +2,30 @@
 
 source flow/common.tcl
 set corner $::env(CORNER)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 read_libraries $corner
-read_db $build_dir/detail.odb
+read_db $build_dir/$stage.odb
 
 # Time the views without the ports' driving cells, which the model would count into every arc
 set source [open constraints/${level}_func.sdc]
-set sdc $build_dir/abstract.sdc
+set sdc $build_dir/abstract_$corner.sdc
 set target [open $sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} { puts $target $line }
 }
 close $source
 close $target
-read_sdc $sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# Take the extracted parasitics and the built tree of the routed engine, or estimate both before routing
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_spef $build_dir/final.spef
+  read_sdc $sdc
+} else {
+  read_sdc $sdc
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Write this corner's timing model, and the layout abstract once
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib

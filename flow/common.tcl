@@ -68,10 +68,11 @@ proc place_pin_row {names edge from to} {
   set index 0
   foreach name $names {
     set along [expr {0.012 + 0.048 * round(($from + ($index + 0.5) * $step - 0.012) / 0.048)}]
+    # Centre each pin half its length inside the edge, so that the whole pin lies in the die
     switch $edge {
-      south { place_pin -pin_name $name -layer $pin_layer_vertical -location [list $along 0] -pin_size {0.024 0.192} }
-      north { place_pin -pin_name $name -layer $pin_layer_vertical -location [list $along $die_height] -pin_size {0.024 0.192} }
-      west { place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $along] -pin_size {0.192 0.024} }
+      south { place_pin -pin_name $name -layer $pin_layer_vertical -location [list $along 0.096] -pin_size {0.024 0.192} }
+      north { place_pin -pin_name $name -layer $pin_layer_vertical -location [list $along [expr {$die_height - 0.096}]] -pin_size {0.024 0.192} }
+      west { place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0.096 $along] -pin_size {0.192 0.024} }
     }
     incr index
   }

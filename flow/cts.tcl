@@ -6,7 +6,7 @@ source flow/common.tcl
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set cts_setup_margin 5
-set cts_hold_margin 10
+set cts_hold_margin 5
 set cts_max_utilization 70
 set macro_clock_pins {rclk wclk}
 

@@ -31,6 +31,8 @@ set pairs_per_row [expr {$banks / 2}]
 puts "Placing [llength $macros] macros of $banks banks, $pairs_per_row bank pairs a row"
 
 # Place bank pairs in two rows, copies mirrored about their channel
+# The rows stand apart, because over a register file only M6 runs east to west, and the crossbar
+# wires between the channels overflowed it where the rows touched.
 set macro_master [[$block findInst [lindex $macros 0 2]] getMaster]
 set database_units [[ord::get_db_tech] getDbUnitsPerMicron]
 set macro_width [expr {[$macro_master getWidth] / double($database_units)}]
@@ -42,7 +44,7 @@ foreach entry $macros {
   set row [expr {$bank / $pairs_per_row}]
   set column [expr {$bank % $pairs_per_row}]
   set x [expr {$row_start + $column * $pair_width + $copy * ($macro_width + $bank_channel)}]
-  set y [expr {$core_margin + $south_band($level) + $row * $macro_height}]
+  set y [expr {$core_margin + $south_band($level) + $row * ($macro_height + $macro_row_gap)}]
   set orientation [expr {$copy == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list [snap $x 0.054] $y] -orientation $orientation
 }

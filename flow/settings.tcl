@@ -1,7 +1,8 @@
 # Flow settings
 
 set level $::env(LEVEL)
-set build_dir build/$level
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set build_dir $build_root/$level
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set threads 4
@@ -36,7 +37,7 @@ set macro_lefs {}
 set macro_libs {}
 foreach master $macro_masters($level) {
   if {$master eq "lzm_engine"} {
-    lappend macro_lefs build/lzm_engine/lzm_engine.lef
+    lappend macro_lefs $build_root/lzm_engine/lzm_engine.lef
   } else {
     lappend macro_lefs $platform_dir/lef/$master.lef
     lappend macro_libs $lib_dir/$master.lib
@@ -44,10 +45,10 @@ foreach master $macro_masters($level) {
 }
 
 proc macro_libraries {corner} {
-  global macro_libs macro_masters level
+  global macro_libs macro_masters level build_root
   set files $macro_libs
   if {"lzm_engine" in $macro_masters($level)} {
-    lappend files build/lzm_engine/lzm_engine_$corner.lib
+    lappend files $build_root/lzm_engine/lzm_engine_$corner.lib
   }
   return $files
 }
@@ -69,7 +70,8 @@ set macro_halo 1.08
 set core_margin 1.08
 
 set die(lzm_engine) {190.08 105.84}
-set south_band(lzm_engine) 16.2
+set south_band(lzm_engine) 11.88
+set macro_row_gap 9.6
 set bank_channel 25.056
 
 # The top's outline follows from the engine's: four engines in a row between the west end, which

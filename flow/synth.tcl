@@ -14,7 +14,7 @@ foreach vt $synth_vt_order {
 foreach file $mapping_libs { read_liberty -lib -overwrite $file }
 foreach master $synth_blackboxes($level) {
   if {$master eq "lzm_engine"} {
-    read_liberty -lib build/lzm_engine/lzm_engine_SS.lib
+    read_liberty -lib $build_root/lzm_engine/lzm_engine_SS.lib
   } else {
     read_liberty -lib $lib_dir/$master.lib
   }

@@ -63,20 +63,17 @@ module lzm_token_fifo (
     end
   end
 
-  // write storage through gated clocks
+  // write storage under an enable
+  // Each entry's flops lie along the whole north band beside the output mux, so a clock gate
+  // per entry built fifteen overlapping gated trees there, whose upper nets overflowed M5 and
+  // M6. The entries therefore hang on the ungated tree.
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
-    logic        entry_clk;
     logic [92:0] word;
 
-    lzm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write & write_pointer[index]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      word <= in_word;
+    always_ff @(posedge clk) begin
+      if (write & write_pointer[index]) begin
+        word <= in_word;
+      end
     end
 
     assign selected[index] = {93{read_pointer[index]}} & word;

@@ -13,7 +13,7 @@ set failures 0
 set plan(lzm_engine) {
   outline {190 106} outline_tolerance 0.1 utilization 46 utilization_tolerance 4
   macro fakeregfile_128x64 macros 16 orientations {R0 MY} channel 25 channel_tolerance 3
-  south_band 16 north_band 20 band_tolerance 3 chains 4
+  south_band 12 north_band 15 band_tolerance 3 row_gap 9.6 row_gap_tolerance 1 chains 4
   signal_top M6 supply_top M6 clock_layers {M5 M6}
 }
 set plan(lzm_top) {
@@ -121,6 +121,17 @@ if {$level eq "lzm_engine"} {
     if {![regexp {g_bank\\?\[(\d+)\\?\].*u_copy([01])} [$inst getName] -> bank copy]} { fail "macro names" "[$inst getName]"; continue }
     dict set copies $bank $copy $inst
   }
+  # The two macro rows leave an east-west passage between them
+  set row_bottoms [lsort -real -unique [lmap inst $macros {lindex [box_of $inst] 1}]]
+  if {[llength $row_bottoms] != 2} {
+    fail "macro rows" "macros stand in [llength $row_bottoms] rows, not 2"
+  } else {
+    set lower_top [tcl::mathfunc::max {*}[lmap inst $macros {expr {[lindex [box_of $inst] 1] == [lindex $row_bottoms 0] ? [lindex [box_of $inst] 3] : 0}}]]
+    set row_gap [expr {[lindex $row_bottoms 1] - $lower_top}]
+    if {![near $row_gap $figure(row_gap) $figure(row_gap_tolerance)]} { fail "macro rows" [format "passage between the rows %.2f um against about %s" $row_gap $figure(row_gap)] }
+    puts [format "Passage between the macro rows %.2f um" $row_gap]
+  }
+
   dict for {bank pair} $copies {
     if {[dict size $pair] != 2} { fail "bank pairs" "bank $bank has [dict size $pair] copies"; continue }
     set west [dict get $pair 0]

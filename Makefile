@@ -108,11 +108,11 @@ ci: ci-model ci-function ci-flow ci-early ci-checks
 ci-model:
 	python3 -m pytest -q model/test_model.py
 
-# Benches and mutants of each level on the RTL
+# Benches, mutants and coverage of each level on the RTL
 ci-function: ci-function-lzm_engine ci-function-lzm_top
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/ci-$* -j 4
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-$* -j 4
 
 # Constraints and taps of each level on its placed database
 ci-early: ci-early-lzm_engine ci-early-lzm_top

@@ -219,7 +219,11 @@ output register. A counter holds the number of qwords taken and not yet
 left as words. ``in_ready`` is a register set when the counter after the
 current edge is at most 15, so the counter never exceeds 16 and the FIFO
 never overflows. With ``out_ready`` high a word leaves in every cycle, the
-counter settles at 10, and a qword is taken every cycle.
+counter settles at 10, and a qword is taken every cycle. The storage
+entries are written under an enable rather than through a clock gate each,
+because every entry's flops lie along the whole north band beside the
+output multiplexer, and fifteen overlapping gated trees overflowed M5 and
+M6 there (run record Engine routed).
 
 Selection loop. E6 holds the only loop: a 3-bit compare per lane against
 ``c``, an eight-lane priority pick of the last eligible lane, a 3-bit mux of
@@ -334,10 +338,13 @@ mirrored (``MY``) and copy 1 upright (``R0``), so that the pins of both face
 the 25 um channel between them, which holds the bank's E3 registers and copy
 select, and the update fanout to both copies stays local. A bank pair is
 2 x 8.36 + 25.06 = 41.78 um wide, and four pairs take 167.1 um. Bank ``b``
-sits in row ``b div 4`` and column ``b mod 4``, with the rows abutting. The
-front end (input register, hash, arbitration) lies in the south band and the
-back end (crossbar OR tree, comparators, selection, compactor, FIFO) in the
-north band; most logic sits in the channels.
+sits in row ``b div 4`` and column ``b mod 4``. The rows stand 9.6 um
+apart, because over a register file only M6 runs east to west, and the
+crossbar wires between neighbouring channels overflowed it where the rows
+abutted (run record Engine first clock tree and global route). The front end
+(input register, hash, arbitration) lies in the south band and the back end
+(crossbar OR tree, comparators, selection, compactor, FIFO) in the north band
+and the passage between the rows; most logic sits in the channels.
 
 The first placement with a 190 x 95 um outline had 4,108 um2 of cells with
 taps, 49.3% utilization before the clock tree and hold repair (run record
@@ -360,15 +367,20 @@ rows and M4 tracks.
      - 187.92 x 103.68 um (19,484 um2)
      - 46% at 4,400 um2 of cells, see above
    * - South band
-     - 16.20 um
-     - first macro row at y = 17.28 um, on the 2.16 um grid, so the macro
-       pins lie on M4 tracks
+     - 11.88 um
+     - first macro row at y = 12.96 um, on the 2.16 um grid, so the macro
+       pins lie on M4 tracks; placement filled the earlier 16.2 um band to
+       only 18%
    * - Macro rows
      - 2 x 33.6 um
-     - abutting, from y = 17.28 to 84.48 um
+     - from y = 12.96 to 46.56 um and from 56.16 to 89.76 um
+   * - Passage between the rows
+     - 9.60 um
+     - the least that keeps the upper row on the 2.16 um grid and gives the
+       east-west wires about 460 tracks on M2 and M4
    * - North band
-     - 20.28 um
-     - the rest of the core, larger for the back end
+     - 15.00 um
+     - the rest of the core
    * - End gaps
      - 10.41 um each
      - (187.92 - 167.1) / 2
@@ -581,7 +593,9 @@ also decode the words back to bytes.
        reset with random ``tokK_ready`` and TVALID gaps.
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic with TVALID high, a beat in the first
-       cycle after it; the AXI4-Lite slave keeps serving.
+       cycle after it; the AXI4-Lite slave keeps serving. Then ``rst_n`` low
+       for one cycle with TVALID high while every engine holds work, and a
+       STATUS read taken at the edge after it, which must return 0x1F0.
    * - ``axil_reset``
      - ``s_axil_aresetn`` alone in mid-traffic; traffic undisturbed, an
        access in the first cycle after it.
@@ -590,6 +604,17 @@ also decode the words back to bytes.
        one register at one edge, a statistics clear against increments.
    * - ``wrap_64k``, ``engines``
      - Engine cases sent through all four engines.
+
+The runs ``stalls``, ``interleave``, ``tkeep``, ``empty_last``,
+``registers``, ``wrap_64k`` and ``engines`` also read STATUS over and over
+while a case streams. An engine holds work after an edge when a beat for it
+was taken at or before that edge and the word of one of the beat's qwords
+had not been taken by then. A read taken at edge E shows the idle bits as
+they were after edge E-2, so the bench expects idle bit ``k`` to read 0
+when engine ``k`` holds work after each of edges E-3 to E-1, and 1 when it
+holds none after any of them. Reads in between, or within four edges of a
+core reset, are not judged. The ``workload`` run leaves the AXI4-Lite port
+quiet because it gives the activity for power.
 
 Throughput figure
 ~~~~~~~~~~~~~~~~~

@@ -351,6 +351,12 @@ module lzm_top_tb;
   int clear_from;
   int clear_to;
 
+  // STATUS reads during traffic
+  bit status_polling;
+  int status_reads;
+  int busy_judged [ENGINES];
+  int idle_judged [ENGINES];
+
   // Drive the stream and the token ready inputs after each falling edge
   always @(negedge clk) begin
     if (accept) begin
@@ -479,19 +485,11 @@ module lzm_top_tb;
         held_data[k] = tok_data[k];
       end
 
-      // Drop the counts once the reset has taken effect
+      // Note the reset as it is sampled
       if (reset_low) begin
         if (!reset_low_1) begin
           for (int k = 0; k < ENGINES; k++)
             words_before_reset[k] = received[k];
-        end else begin
-          accepted = 0;
-          for (int k = 0; k < ENGINES; k++) begin
-            accepted_qwords[k] = 0;
-            received[k] = 0;
-            held[k] = 1'b0;
-            decoder[k].restart();
-          end
         end
         released_edges = 0;
         reset_edge = cycle;
@@ -499,6 +497,18 @@ module lzm_top_tb;
         clear_to = cycle + 1;
       end else begin
         released_edges++;
+      end
+
+      // Drop the counts at each edge where the registered reset is low. A
+      // one-cycle pulse clears the design at the edge after it, with rst_n high.
+      if (reset_low_1) begin
+        accepted = 0;
+        for (int k = 0; k < ENGINES; k++) begin
+          accepted_qwords[k] = 0;
+          received[k] = 0;
+          held[k] = 1'b0;
+          decoder[k].restart();
+        end
       end
       reset_low_2 = reset_low_1;
       reset_low_1 = reset_low;
@@ -708,6 +718,60 @@ module lzm_top_tb;
       end
   endtask
 
+  // Tell whether engine k holds work after edge s: a qword of a beat taken by
+  // then whose word had not been taken by then
+  function automatic bit holds_work(int k, int s);
+    int low = 0;
+    int high = received[k];
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (exit_edge[k][middle] <= s)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low < accepted_qwords[k] && accept_edge[qword_beat[k][low]] <= s;
+  endfunction
+
+  // Hold the idle bits of a STATUS read to the work that each engine holds.
+  // The bits pass one clk register, so the value taken at edge E shows the
+  // state after edge E-2. A bit is judged only when the bench's view holds
+  // after each of edges E-3 to E-1, and not within four edges of a reset.
+  function automatic void judge_idle(logic [31:0] value, int edge_number, string when);
+    if (reset_edge >= edge_number - 4)
+      return;
+    for (int k = 0; k < ENGINES; k++) begin
+      bit busy = 1'b1;
+      bit empty = 1'b1;
+      for (int s = edge_number - 3; s < edge_number; s++) begin
+        bit holds = holds_work(k, s);
+        busy &= holds;
+        empty &= !holds;
+      end
+      if (busy && value[4 + k] !== 1'b0)
+        fail($sformatf("STATUS reads 0x%08x at edge %0d %s, idle bit of engine %0d set while it holds work", value,
+                       edge_number, when, k));
+      if (empty && value[4 + k] !== 1'b1)
+        fail($sformatf("STATUS reads 0x%08x at edge %0d %s, idle bit of engine %0d clear with nothing held for it",
+                       value, edge_number, when, k));
+      busy_judged[k] += int'(busy);
+      idle_judged[k] += int'(empty);
+    end
+  endfunction
+
+  // Read STATUS over and over until the case is drained
+  task automatic poll_status();
+    while (status_polling) begin
+      logic [31:0] value;
+      int edge_number;
+      axil_read(12'h00C, value, edge_number);
+      if (value[31:8] !== 24'd0 || value[3:0] !== 4'hF)
+        fail($sformatf("STATUS reads 0x%08x at edge %0d in traffic", value, edge_number));
+      judge_idle(value, edge_number, "in traffic");
+      status_reads++;
+    end
+  endtask
+
   // Wait for every word of the case
   task automatic drain();
     bit done = 1'b0;
@@ -779,7 +843,20 @@ module lzm_top_tb;
     set_ready(mode);
     watchdog = cycle + 4000 + (gaps || mode != 0 ? 12 : 3) * case_beats * 4;
     start_feeding();
-    drain();
+
+    // Leave the workload's AXI4-Lite port quiet, since its activity gives power
+    if (test_name == "workload") begin
+      drain();
+    end else begin
+      status_polling = 1'b1;
+      fork
+        begin
+          drain();
+          status_polling = 1'b0;
+        end
+        poll_status();
+      join
+    end
     $display("case %s streamed by cycle %0d", name, cycle);
     final_checks();
   endtask
@@ -991,8 +1068,8 @@ module lzm_top_tb;
       begin
         axil_cycles(2);
         axil_read(12'h00C, value, edge_number);
-        if (value[8] !== 1'b1 || value[3:0] !== 4'h0)
-          fail($sformatf("STATUS reads 0x%08x during the core reset", value));
+        if (value !== 32'h000001F0)
+          fail($sformatf("STATUS reads 0x%08x during the core reset, expected 0x000001f0", value));
         expect_register(12'h010, 32'hC0DE0001, "SCRATCH during the core reset");
         expect_register(12'h100, 32'h0, "BYTES_IN 0 during the core reset");
         expect_register(12'h004, CONFIG_VALUE, "CONFIG during the core reset");
@@ -1014,11 +1091,82 @@ module lzm_top_tb;
     watchdog = cycle + 4000 + 12 * case_beats * 4;
     axil_cycles(4);
     axil_read(12'h00C, value, edge_number);
-    if (value[8] !== 1'b0 || value[3:0] !== 4'h0)
+    if (value[31:8] !== 24'd0 || value[3:0] !== 4'h0)
       fail($sformatf("STATUS reads 0x%08x %0d cycles after the core reset", value, edge_number - reset_edge));
+    judge_idle(value, edge_number, "after the core reset");
     drain();
     final_checks();
     expect_register(12'h010, 32'hC0DE0001, "SCRATCH after the core reset");
+  endtask
+
+  // Pulse rst_n low for one cycle in mid-traffic, with a STATUS read taken at
+  // the edge after the pulse, so that it samples the cycle in which the
+  // registered reset is low and every engine still holds work
+  task automatic reset_pulse_test();
+    logic [31:0] value;
+    int edge_number;
+    int pulse_edge;
+    int requests;
+    int responses;
+    bit waiting = 1'b1;
+    reset_core();
+    load_case("top_reset_a");
+    input_gaps = 1'b0;
+    set_ready(1);
+    watchdog = cycle + 100000;
+    start_feeding();
+
+    // Wait until every engine has four words to return, so none can be idle two edges on
+    while (waiting) begin
+      axil_step();
+      waiting = 1'b0;
+      for (int k = 0; k < ENGINES; k++)
+        waiting |= accepted_qwords[k] - received[k] < 4;
+    end
+
+    // Offer the read, then pulse rst_n so that the edge that takes the read follows the pulse
+    requests = ar_fires;
+    responses = r_fires;
+    s_axil_araddr = 12'h00C;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    cycles(2);
+    rst_n = 1'b0;
+    step();
+    rst_n = 1'b1;
+    pulse_edge = cycle;
+
+    // Withdraw the beat offered through the pulse, which the design dropped
+    feeding = 1'b0;
+    offering = 1'b0;
+    s_axis_tvalid = 1'b0;
+    $display("one-cycle core reset sampled at edge %0d with %0d of %0d beats taken", pulse_edge, accepted, case_beats);
+    for (int k = 0; k < ENGINES; k++)
+      if (!holds_work(k, pulse_edge - 1))
+        fail($sformatf("engine %0d holds no work at the one-cycle reset", k));
+    while (ar_fires == requests)
+      axil_step();
+    s_axil_arvalid = 1'b0;
+    if (ar_edge != pulse_edge + 1)
+      fail($sformatf("STATUS read taken at edge %0d, expected %0d", ar_edge, pulse_edge + 1));
+    while (r_fires == responses)
+      axil_step();
+    if (read_data !== 32'h000001F0)
+      fail($sformatf("STATUS reads 0x%08x in the cycle of a one-cycle core reset, expected 0x000001f0", read_data));
+
+    // Read the empty engines while they clear their dictionaries
+    axil_read(12'h00C, value, edge_number);
+    if (value !== 32'h000000F0)
+      fail($sformatf("STATUS reads 0x%08x %0d cycles after a one-cycle core reset, expected 0x000000f0", value,
+                     edge_number - pulse_edge));
+    $display("STATUS checked in and after a one-cycle core reset");
+
+    // Stream the next case from the cleared engines
+    load_case("top_reset_b");
+    watchdog = cycle + 4000 + 12 * case_beats * 4;
+    start_feeding();
+    drain();
+    final_checks();
   endtask
 
   // Reset the AXI4-Lite slave alone in mid-traffic with responses pending
@@ -1208,6 +1356,8 @@ module lzm_top_tb;
     reset_edge = 0;
     clear_from = 0;
     clear_to = 0;
+    status_polling = 1'b0;
+    status_reads = 0;
     axil_edge = 1'b0;
     axil_checking = 1'b0;
     axil_low_1 = 1'b1;
@@ -1243,6 +1393,8 @@ module lzm_top_tb;
       held_data[k] = '0;
       words_before_reset[k] = 0;
       case_words[k] = 0;
+      busy_judged[k] = 0;
+      idle_judged[k] = 0;
       decoder[k] = new();
     end
 
@@ -1276,7 +1428,10 @@ module lzm_top_tb;
       "workload": stream_case(case_name, 1'b0, 0);
       "stalls": stream_case(case_name, 1'b1, 1);
       "onebeat": onebeat_test(case_name);
-      "core_reset": core_reset_test();
+      "core_reset": begin
+        core_reset_test();
+        reset_pulse_test();
+      end
       "empty_last": begin
         stream_case(case_name, 1'b0, 0);
         check_empty_ends();
@@ -1304,6 +1459,16 @@ module lzm_top_tb;
 
     if (test_name == "workload")
       measure_throughput();
+
+    // Fail a run whose STATUS reads never found an engine holding work
+    if (status_reads > 0) begin
+      $display("STATUS read %0d times in traffic, idle bits judged busy %0d %0d %0d %0d times and idle %0d %0d %0d %0d times",
+               status_reads, busy_judged[0], busy_judged[1], busy_judged[2], busy_judged[3], idle_judged[0],
+               idle_judged[1], idle_judged[2], idle_judged[3]);
+      for (int k = 0; k < ENGINES; k++)
+        if (busy_judged[k] == 0)
+          fail($sformatf("no STATUS read judged engine %0d while it held work", k));
+    end
     $display("BENCH PASS");
     $finish;
   end

@@ -151,8 +151,11 @@ cell views, and each only tightens them.
    * - Rule
      - Implementation
    * - Clock nets on M6 and M7 at the top, M5 and M6 in the engine
-     - A ``clock_trunk`` rule of double width and double spacing (at least
-       the kit's spacing for that width) on those layers;
+     - A ``clock_trunk`` rule of double spacing at the kit's width on those
+       layers (the kit's width tables allow nothing between one and five
+       times the minimum width on M4 to M7, and a wider wire that narrows to
+       a pin breaks the rectangles-only rule, which the first engine route
+       showed as 2,850 markers on M5);
        ``set_routing_layers -clock`` to the level's pair; the rule assigned
        to every clock net that clocks no register (engine) and to every net
        that reaches a partition clock pin (top)
@@ -165,8 +168,9 @@ cell views, and each only tightens them.
 
 The router's layer range for clock nets covers only nets that clock no
 register. Because the engine's timing view marks its clock pin as a
-register clock, the top's nets into the partition clock pins must be routed
-in a step of their own at the routing stage.
+register clock, the top's nets into the partition clock pins are routed
+in a step of their own at the routing stage (section Top clock tree and
+routing).
 
 Scan
 ----
@@ -199,6 +203,78 @@ the buffer that ties the port low in the RTL.
      - 19
      - ``axil_clk``
 
+Top clock tree and routing
+--------------------------
+
+``flow/cts_top.tcl`` builds the top's trees in this order:
+
+#. The engines' clock pins and the staging register files' ``rclk`` and
+   ``wclk`` are taken off ``clk``, and each clock port gets a
+   ``BUFx16f_ASAP7_75t_L`` beside its pin, a cell that the tree builder
+   does not use, so that it leaves the port net alone.
+#. The tree builder builds the register trees of ``clk`` and ``axil_clk``
+   through the clock gates with ``BUFx12_ASAP7_75t_L``, clock wires
+   estimated on M5 and no sink clustering.
+#. Registers more than 40 um from their leaf buffer get a leaf buffer of
+   their own for each 40 um tile, fed beside the old one, because a leaf
+   net that runs from the south band over an engine to the north band
+   routes much slower than its estimate.
+#. Each register file gets a ``BUFx12_ASAP7_75t_L`` of its own beside its
+   pins, fed from the net above the nearest leaf of the ungated tree.
+#. The engine trunk runs 3 um under the engine row: one buffer midway
+   between engines 1 and 2, one midway between each pair and a
+   ``BUFx24_ASAP7_75t_L`` under each clock pin, so that every engine pin has
+   the same buffers and wire from the port.
+#. Every branch of the register tree (each clock gate, each leaf net of the
+   ungated tree, each register file) is delayed by ``BUFx2_ASAP7_75t_L``
+   stages, about 18 ps each at SS, until its mean latency is within 10 ps of
+   the latest branch, and then every register still more than 10 ps early
+   is delayed on its own.
+#. The register tree and the engine trunk are balanced at their roots by the
+   same stages. An engine's latency counts as its pin's latency plus its
+   insertion, the mean of the minimum and maximum clock tree path of the
+   engine's SS view. A view written with ideal clocks has a minimum of
+   zero and no insertion in its arcs, so its engines are balanced at their
+   pins instead.
+#. The ``axil_clk`` tree is delayed at its root to the mean latency of the
+   ``clk`` registers, since the two clocks are related.
+
+The clock buffers are then marked as not to be touched, because setup
+repair otherwise swaps single ones to SLVT and moves their branches. The
+SDC is read again with ``::clock_tree_built`` set, so that the port budgets
+follow the tree, and setup is repaired at SS with a margin of 5 ps and hold
+at FF with a margin of 10 ps.
+
+``flow/route_top.tcl`` routes globally on M2 to M7 with the kit's layer
+adjustment of 0.25, clock nets that clock no register on M6 and M7, and
+times the global routes. It stops before detailed routing when setup is
+worse than -45 ps at SS or hold below 0 at FF. Otherwise a second global
+pass routes the nets from ``clk`` to the engine pins alone, with M6 and M7
+as their signal range, and keeps every other net's guides. Detailed
+routing keeps to the same layers and to the blockages on the reserved M7
+tracks, and the rows are then filled with ``FILLER`` cells. The engine pins
+lie on M5 under the engine's M6 obstruction, so the last short stretch into
+each pin is on M5.
+
+Final views and streams
+-----------------------
+
+``flow/final.tcl`` serves both levels. From ``route.odb`` it writes
+``final.odb``, ``final.def``, ``final.v`` (taps and fill left out),
+``final.spef`` from the kit's extraction rules and, since the kit has one
+set of rules, the same parasitics under each corner's name
+(``final_SS.spef`` and so on), and ``final.stream``, the list of LEF and
+layout files that the stream merges. ``flow/gds.py`` runs under the Python
+that holds the ``klayout`` module (``PYTHON_EXE``). It writes
+``final.lyt`` from the kit's technology file, with LEF paths relative to
+the DEF's folder, where KLayout resolves them, and merges the cells' layouts
+of the three flavours, and at the top the engine's ``final.gds``, into the
+routed DEF with the kit's ``def2stream.py``. The register files have no
+layout and stay empty cells (``fake.*``); any other empty cell fails the
+step. ``flow/views.tcl`` writes ``final_{SS,TT,FF}.lib`` in one session a
+corner and ``final.lef`` from the final database and parasitics, with the
+SDC read without its driving cells.
+
 Flow
 ----
 
@@ -228,6 +304,22 @@ Flow
    * - Engine abstract
      - ``flow/abstract.tcl``, one session a corner
      - ``lzm_engine.lef``, ``lzm_engine_{SS,TT,FF}.lib``
+   * - Top clock tree
+     - ``flow/cts_top.tcl``
+     - ``cts.odb``
+   * - Top routing
+     - ``flow/route_top.tcl``
+     - ``route.odb``, ``reports/congestion.rpt``, ``route_drc.rpt``
+   * - Final views
+     - ``flow/final.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``,
+       ``final.stream``
+   * - Stream
+     - ``flow/gds.py`` (KLayout)
+     - ``final.gds``
+   * - Hand-off views
+     - ``flow/views.tcl``, one session a corner
+     - ``final.lef``, ``final_{SS,TT,FF}.lib``
 
 ``flow/settings.tcl`` holds every setting by stage. Synthesis maps with the
 SS libraries of LVT, RVT and SLVT (LVT first, so flops and clock cells are
@@ -263,6 +355,14 @@ estimates until they are written from the routed engine.
        its header names
    * - ``make early-lzm_engine``, ``make early-lzm_top``
      - ``signoff run --early`` on the detailed placement
+   * - ``make lzm_top-cts``, ``make lzm_top-route``
+     - the top's clock tree and routing
+   * - ``make lzm_top-final``, ``make lzm_top-gds`` (and the engine's)
+     - a level's final views and its stream; the top's stream needs the
+       engine's
+   * - ``make handoff``
+     - both levels' streams, LEF, timing views, netlists, parasitics and
+       SDC files in ``build/handoff/LEVEL/``, named after the level
 
 ``make ci-flow`` runs ``scripts/check_placed.tcl`` in each mode and fails
 when an endpoint is unconstrained, when a constraint matches no object (any

@@ -9,7 +9,7 @@ set route_hold_margin 10
 set route_max_utilization 70
 set route_repair_rounds 2
 set route_setup_floor -15
-set route_hold_floor 0
+set route_hold_floor -10
 
 load_stage cts {SS FF}
 source flow/rules.tcl
@@ -69,6 +69,7 @@ save_stage global_route
 write_guides $build_dir/route.guide
 
 # Stop before detailed routing unless timing is nearly met
+# Hold misses of a few ps at FF after the last round are left to the ECO stage on the routed database.
 set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
 if {$setup_worst < $route_setup_floor || $hold_worst < $route_hold_floor} {

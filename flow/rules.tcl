@@ -9,7 +9,9 @@ proc microns {value} {
   return [expr {$value / double($database_units)}]
 }
 
-# Clock rule: double width and spacing, never below the kit's own spacing for that width
+# Clock rule: double spacing on the clock layers at the kit's own width
+# The kit's width tables allow no wire between the minimum and five times it on M4 to M7, and a
+# wider clock wire tapering to a pin breaks the rectangles-only rule, so only spacing is doubled.
 lassign $clock_layers($level) clock_bottom clock_top
 set clock_widths {}
 set clock_spacings {}
@@ -19,18 +21,25 @@ foreach layer [$tech getLayers] {
   if {[$layer getName] eq $clock_bottom} { set in_range 1 }
   set width [$layer getWidth]
   set spacing [$layer getSpacing]
-  if {$in_range} {
-    set width [expr {2 * $width}]
-    set spacing [expr {max(2 * $spacing, [$layer getSpacing $width])}]
-  }
+  if {$in_range} { set spacing [expr {2 * $spacing}] }
   lappend clock_widths [$layer getName] [microns $width]
   lappend clock_spacings [$layer getName] [microns $spacing]
+  dict set clock_layer_rule [$layer getName] [list $width $spacing]
   if {[$layer getName] eq $clock_top} { set in_range 0 }
 }
-if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+set rule [$block findNonDefaultRule clock_trunk]
+if {$rule eq "NULL"} {
   create_ndr -name clock_trunk -width $clock_widths -spacing $clock_spacings
-  puts "Clock rule clock_trunk: widths $clock_widths spacings $clock_spacings"
+} else {
+  # Bring a rule saved by an earlier stage up to date
+  dict for {name values} $clock_layer_rule {
+    set layer_rule [$rule getLayerRule [$tech findLayer $name]]
+    if {$layer_rule eq "NULL"} continue
+    $layer_rule setWidth [lindex $values 0]
+    $layer_rule setSpacing [lindex $values 1]
+  }
 }
+puts "Clock rule clock_trunk: widths $clock_widths spacings $clock_spacings"
 set_routing_layers -signal [join $signal_layers($level) -] -clock $clock_bottom-$clock_top
 
 # Nets that carry the clock above the last buffer level: in the engine every clock net that clocks

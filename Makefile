@@ -87,6 +87,12 @@ build/lzm_engine/global_route.odb: build/lzm_engine/cts.odb flow/global_route.tc
 build/lzm_engine/route.odb: build/lzm_engine/global_route.odb flow/route.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
 	$(call run_step,lzm_engine,route,LEVEL=lzm_engine $(OPENROAD) flow/route.tcl)
 
+# Picture of a level's routed layout
+$(foreach level,$(LEVELS),$(eval $(level)-picture: build/$(level)/reports/final.png))
+
+build/%/reports/final.png: build/%/final.odb flow/picture.tcl $(COMMON)
+	$(call run_step,$*,picture,LEVEL=$* STAGE=final $(OPENROAD) flow/picture.tcl)
+
 # Engine abstract for the top: the layout abstract and one timing view a corner, each in its own
 # session, from the routed engine, or from the placed one when only CI goals are made
 ENGINE_ABSTRACT_STAGE ?= $(if $(filter-out ci ci-%,$(or $(MAKECMDGOALS),all)),final,detail)

@@ -512,6 +512,15 @@ a non-default rule and layer range for clock nets, one site of placement
 padding on each side of every cell with six or more signal pins, and a
 routing blockage on every fourth M7 track over the top's outline.
 
+RTL freeze
+----------
+
+The RTL is frozen. Any later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and the commit that makes it names that
+reason. The last changes before the freeze came from the first layout runs
+(the token FIFO's write enables, the reset register copies and the STATUS
+register stage) and from the second review of this plan (empty TLAST beats).
+
 Verification
 ------------
 

@@ -84,6 +84,42 @@ and (c) counts supply shapes only. A dash means the stage was not reached.
      - -
      - about 4,370
      - not run
+   * - Rows 9.6 um apart, gated FIFO (Engine routed)
+     - ``lzm_engine``
+     - global route (probe)
+     - +28.3 / 0 placed; -109.8 on global routes
+     - +11.2 / -11.7
+     - 0 at 0.25 before the tree; 10,715 after it, not converging
+     - -
+     - 4,191
+     - - / 0 / 0
+   * - FIFO write enables, clock tree (Engine routed)
+     - ``lzm_engine``
+     - clock tree
+     - +7.0 / 0
+     - +7.6 / +0.4
+     - 8,154 first pass at 0.25; 0 at 0.15
+     - -
+     - 4,457 placed, with 3,100 hold buffers after the tree
+     - - / 0 / 0
+   * - Global routing with two repair rounds (Engine routed)
+     - ``lzm_engine``
+     - global route
+     - +13.9 / 0
+     - +16.1 / -7.8
+     - 0 at 0.15
+     - -
+     - see the routed row
+     - - / 0 / 0
+   * - Routed, filled and streamed (Engine routed; signoff whole)
+     - ``lzm_engine``
+     - GDS
+     - -7.2 / -8.3
+     - SS met / -8.4 (12 endpoints)
+     - 0 at 0.15
+     - 0 router markers; signoff drc pass
+     - 5,085 (35,129 cells, 3,863 taps), utilization 49.2%
+     - 914 / 0 / 0
    * - On the 190 x 95 engine (Top first placement)
      - ``lzm_top``
      - detailed placement

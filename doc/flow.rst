@@ -243,7 +243,9 @@ The clock buffers are then marked as not to be touched, because setup
 repair otherwise swaps single ones to SLVT and moves their branches. The
 SDC is read again with ``::clock_tree_built`` set, so that the port budgets
 follow the tree, and setup is repaired at SS with a margin of 5 ps and hold
-at FF with a margin of 10 ps.
+at FF with a margin of 10 ps. Hold repair may add buffers up to 40% of the
+instance count, since the scan links between branches of a tree of about
+880 ps need about two buffers a register with 5% derates.
 
 ``flow/route_top.tcl`` routes globally on M2 to M7 with the kit's layer
 adjustment of 0.25, clock nets that clock no register on M6 and M7, and
@@ -252,7 +254,8 @@ worse than -45 ps at SS or hold below 0 at FF. Otherwise a second global
 pass routes the nets from ``clk`` to the engine pins alone, with M6 and M7
 as their signal range, and keeps every other net's guides. Detailed
 routing keeps to the same layers and to the blockages on the reserved M7
-tracks, and the rows are then filled with ``FILLER`` cells. The engine pins
+tracks, and the rows are then filled with the ``FILLER`` cells of every
+flavour, since each carries its own threshold implant. The engine pins
 lie on M5 under the engine's M6 obstruction, so the last short stretch into
 each pin is on M5.
 
@@ -270,8 +273,8 @@ that holds the ``klayout`` module (``PYTHON_EXE``). It writes
 the DEF's folder, where KLayout resolves them, and merges the cells' layouts
 of the three flavours, and at the top the engine's ``final.gds``, into the
 routed DEF with the kit's ``def2stream.py``. The register files have no
-layout and stay empty cells (``fake.*``); any other empty cell fails the
-step. ``flow/views.tcl`` writes ``final_{SS,TT,FF}.lib`` in one session a
+layout and stay empty cells (``fake.*``), and any other empty cell fails
+the step. ``flow/views.tcl`` writes ``final_{SS,TT,FF}.lib`` in one session a
 corner and ``final.lef`` from the final database and parasitics, with the
 SDC read without its driving cells.
 

@@ -262,7 +262,7 @@ set engine_clock_pins [lmap pin $engine_pins {instance_pin [lindex $pin 0]}]
 
 # Collect the branches of the core clock tree: each clock gate, and each leaf net of the ungated
 # tree, with the pins to delay and the register clock pins that each one times
-# Registers and register files are the sinks; the engines hang on a trunk of their own
+# Registers and register files are the sinks, and the engines hang on a trunk of their own.
 proc is_register {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[string match SDFH* [$master getName]] || ([$master isBlock] && [$master getName] ne "lzm_engine")}]
@@ -331,7 +331,7 @@ while 1 {
 }
 
 # Delay every register that is still early on its own
-# A leaf net can reach both bands, and its registers then spread by more than the tolerance.
+# Registers beside the buffer of a long leaf net stay early once the branch is balanced.
 set early {}
 foreach branch $branches {
   foreach pin [lindex $branch 1] {

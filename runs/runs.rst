@@ -156,3 +156,21 @@ and (c) counts supply shapes only. A dash means the stage was not reached.
      - -
      - 2,926
      - - / 0 / 0
+   * - Clock tree and routing on the views of the engine's clock tree, RTL before the freeze (Top first clock tree and routing)
+     - ``lzm_top``
+     - GDS, from a copy of the routing script without its timing check
+     - -286.1 / -4,611 after the tree; -435.1 / -10,284 global; -447.2 / -3,983 extracted
+     - +11.3 / +2.6 after the tree; -30.3 / -33.3 extracted
+     - 0 at 0.25
+     - 0 router markers
+     - 3,593 (36,032 cells, 9,964 taps)
+     - 81 / 0 / 0
+   * - Clock tree and global route on the frozen RTL, same engine views (Top first clock tree and routing)
+     - ``lzm_top``
+     - global route, stopped (GRT-0229 in the clock-net pass)
+     - -246.1 / -1,990 after the tree; -2,824.6 / -174,324 global
+     - +6.5 / +6.9 after the tree; -504.2 / -437.4 global
+     - 0 in the first pass
+     - -
+     - 2,996 placed
+     - not run

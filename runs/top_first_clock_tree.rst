@@ -50,8 +50,9 @@ hold misses on the global routes fell from -264.8 to -75.6 ps.
 The tree holds 1,631 clock buffers (tree, trunk and 822 branch delay stages).
 Setup repair swapped single clock buffers to SLVT and moved their branches
 by up to 120 ps, so the clock buffers are now kept from repair. Hold repair
-added 6,127 buffers, about two a register, over the default cap of 20% of the
-instances (RSZ-0060), mostly on scan links between branches.
+added 6,127 buffers, about two a register, mostly on scan links between
+branches. That is over the default cap of 20% of the instances (RSZ-0060),
+so the cap is now 40%.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +63,8 @@ instances (RSZ-0060), mostly on scan links between branches.
      - Cells (taps)
      - Cell area (um2)
    * - Detailed placement, ideal clocks
-     - -16.6 / -28.2 (earlier record)
-     - +11.6 / -5.4
+     - -0.1 / -0.1 after placement repair
+     - not timed
      - 28,477 (9,964)
      - 2,919
    * - Clock tree, before repair
@@ -124,11 +125,78 @@ Detailed routing and streams
 ----------------------------
 
 To exercise the later steps, a copy of the routing script without its
-timing check was run on the same database, with a repair round on the global
-routes that the committed script no longer has: the incremental global
-router stopped on a corrupt edge count after it (GRT-0229), and a full
-second global route made the worst path worse (-1,082.7 ps on
-``u_engine3`` ``scan_in[1]``).
+timing check was run on the same database. That copy also held a repair
+round on the global routes, which the committed script no longer has: the
+incremental global router stopped on a corrupt edge count after it
+(GRT-0229), and a full second global route made the worst path worse
+(-1,082.7 ps on ``u_engine3`` ``scan_in[1]``).
+
+Detailed routing ended without a marker after eight passes (7,130, 768,
+426, 18, 6, 3, 3, 0), with 528,485 um of wire and 248,259 vias, and the
+rows took 1,457,833 fill cells. On the extracted parasitics the final
+database has setup -447.2 ps (TNS -3,983 ps) at SS, hold -30.3 ps at SS
+and -33.3 ps at FF (``tok3_last``, staging macro write data). The stream is
+810.00 x 167.94 um with 206 cells and every via layer, and the register
+files stay empty, as they should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule (``scripts/check_rules.tcl`` on the routed database)
+     - Count
+   * - (a) clock layers
+     - 81 segments off M6 and M7 in 22 nets
+   * - (b) padding
+     - 0
+   * - (c) reserved M7 tracks
+     - 0 (2,299 M7 wire shapes, 16,331 supply shapes)
+
+Most of the rule (a) segments lie on the 13 delay stages that the engine
+trunk needed at its root, whose cells stand side by side and are joined on
+M2 and M3. The others are pin access stubs up to 1.5 um long outside the
+cell box, and a 0.22 um stretch on M5 into each engine clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, four threads
+     - Time
+   * - Clock tree with repair
+     - 12 min
+   * - Global routing and its timing
+     - about 5 min
+   * - Detailed routing
+     - 49 min
+   * - Final views and SPEF
+     - 1 min
+   * - Stream
+     - 29 s
+   * - SS timing view and LEF
+     - 54 s
+
+The first SPEF written from this database lost the parasitics of 1,025 nets
+(STA-1652), because ``insert_buffer`` had given each new net its buffer's
+name and a SPEF reader takes such a net's nodes for pins of the buffer. The
+clock tree script now names its nets apart from their buffers; the figures
+above come from the database with those nets renamed.
+
+On the frozen RTL
+-----------------
+
+The frozen RTL (reset register copies per engine, a STATUS register stage,
+empty TLAST beats) was synthesized and placed again (14,577 cells of the
+top's own, 28,929 placed with 9,964 taps) and taken through the same clock
+tree script, with engine views written from the clock-tree database of the
+engine run in the record Engine routed. After the tree, setup was -246.1 ps
+(TNS -1,990 ps) at SS and hold +6.9 ps at FF; the worst paths were the scan
+outputs and inputs at the west edge (``scan_out[14]`` -246.1 ps,
+``u_engine3`` ``scan_in[0]`` -116.0 ps) and the enable of
+``u_token_out0``'s clock gate (-146.9 ps). The STATUS path no longer shows.
+On the global routes, setup read -2,824.6 ps: a statistics wire from
+``u_engine3`` to ``s_axil_rdata`` had 1.4 ns of wire delay behind an
+``INVx1`` in each of two stages, and the second global pass for the clock
+nets into the engines stopped with ``GRT-0229`` (an edge over its limit).
+The routing stage was not taken further on this RTL.
 
 Open after these runs
 ---------------------
@@ -140,4 +208,9 @@ Open after these runs
   100 ps at FF, since the engines' 1.8 pF clock pins scale unlike the delay
   stages, and hold repair stops at -177.8 ps (733 buffers).
 - The last short stretch of each net into an engine clock pin is on M5,
-  because the pin lies under the engine's M6 obstruction.
+  because the pin lies under the engine's M6 obstruction, so rule (a)
+  cannot reach zero with the engine's abstract as it is. Taking the engine
+  trunk from a net of the register tree at the right latency, instead of
+  delaying its root, would remove the delay stages from rule (a) and share
+  more of the clock path between the top and the engines.
+- The stream of the top was merged with a stream of the unrouted engine.

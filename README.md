@@ -64,7 +64,7 @@ layout runs (token FIFO write enables, reset copies, the STATUS register) and fr
 ## Using it
 
 The tools come with the machine: the `signoff` command (the project's sign-off, which judges what the
-project builds), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, and
+project builds; only a SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, and
 Python 3.11 with `pytest` (installed by `.ci/run`). The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | Does |

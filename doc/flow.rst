@@ -186,6 +186,17 @@ lower half and back west along its upper half, so that both chain ends lie
 at the west side. Each chain's last ``QN`` drives its ``scan_out`` through
 the buffer that ties the port low in the RTL.
 
+At the top, the chains of engine k run from their pins at the west edge to
+the engine's scan pins, up to 640 um away, which no link crosses in one
+cycle of ``clk`` with the ports' budgets. Each of these chains therefore
+takes ``clk`` flops of the top on its way: on the straight line from its
+``scan_in`` pin to the engine's scan input, and again from the engine's
+scan output back to its ``scan_out`` pin, the flop nearest to each point
+spaced at most ``scan_hop`` (120 um) apart. Buffers that timing-driven
+placement put on these links are taken out first. The flops left over form
+chains 16 to 18. Engine 0, whose scan pins lie within 120 um of the west
+edge, takes none; engines 1, 2 and 3 take one, three and five each way.
+
 .. list-table::
    :header-rows: 1
 
@@ -196,8 +207,8 @@ the buffer that ties the port low in the RTL.
      - 0 to 3
      - ``clk``
    * - ``lzm_top``
-     - 4k to 4k+3 through engine k (wired in the RTL), 16 to 18 on its own
-       flops
+     - 4k to 4k+3 through engine k (wired in the RTL) and the top flops on
+       the way, 16 to 18 on its other flops
      - ``clk``
    * - ``lzm_top``
      - 19
@@ -247,22 +258,51 @@ at FF with a margin of 10 ps. Hold repair may add buffers up to 40% of the
 instance count, since the scan links between branches of a tree of about
 880 ps need about two buffers a register with 5% derates.
 
-``flow/route_top.tcl`` routes globally on M2 to M7 with the kit's layer
-adjustment of 0.25, clock nets that clock no register on M6 and M7, and
-times the global routes. It stops before detailed routing when setup is
-worse than -45 ps at SS or hold below 0 at FF. Otherwise a second global
-pass routes the nets from ``clk`` to the engine pins alone, with M6 and M7
-as their signal range, and keeps every other net's guides. Detailed
-routing keeps to the same layers and to the blockages on the reserved M7
-tracks, and the rows are then filled with the ``FILLER`` cells of every
-flavour, since each carries its own threshold implant. The engine pins
-lie on M5 under the engine's M6 obstruction, so the last short stretch into
-each pin is on M5.
+``flow/global_route_top.tcl`` routes globally on M2 to M7 with the kit's
+layer adjustment of 0.25 and repairs twice on the global routes, as the
+engine does (slews and wire length, setup with a margin of 20 ps, hold with
+10 ps, each round followed by an incremental global route). On the frozen
+RTL without these rounds, a statistics wire across the strip had 1.4 ns of
+wire delay behind drivers sized on placement estimates. The nets from
+``clk`` to the engine pins are routed in this pass without their clock
+rule, since the incremental router lost its count of edge usage on them
+(``GRT-0229``), and the rule is set again before the database is saved. The
+stage stops when setup is worse than -45 ps at SS or hold worse than
+-10 ps at FF.
+
+``flow/clock_guides_top.tcl`` then routes those nets alone, in a session of
+its own with every other signal net set aside as special, on M6 and M7 as
+their signal range, and writes ``route.guide``: the signal pass's guides
+with those of the clock nets replaced. The router holds to its clock
+layers only nets that clock no register, and the engines' timing view makes
+their clock pin a register clock, which is why the pass is separate.
+``flow/route.tcl``, shared with the engine, routes in detail on these
+guides, keeps to the blockages on the reserved M7 tracks, and fills the rows
+with the ``FILLER`` cells of every flavour, since each carries its own
+threshold implant. The engine pins lie on M5 under the engine's M6
+obstruction, so the last short stretch into each pin is on M5.
+
+Engine timing ECO
+-----------------
+
+``flow/eco.tcl`` takes the routed engine and reads its parasitics at SS and
+FF from ``route.spef``, which ``flow/extract.tcl`` writes with the kit's
+rules in a session of its own: extraction drops the detailed router's
+patches from the database it runs on, and a detailed route after it found
+over a million markers. It repairs hold (margin 8 ps,
+which leaves room for flat timing, where hold inside a block reads a few ps
+worse than the block alone) and then setup (margin 5 ps). The new and
+resized cells are legalized with every other cell locked, the wires of
+every net on a changed or moved cell are removed, and the incremental
+global router and the detailed router route those nets again while the rest
+keep their wires. The rows are filled again and the result is
+``eco.odb``, from which the engine's final views come.
 
 Final views and streams
 -----------------------
 
-``flow/final.tcl`` serves both levels. From ``route.odb`` it writes
+``flow/final.tcl`` serves both levels. From the engine's ``eco.odb`` and
+the top's ``route.odb`` it writes
 ``final.odb``, ``final.def``, ``final.v`` (taps and fill left out),
 ``final.spef`` from the kit's extraction rules and, since the kit has one
 set of rules, the same parasitics under each corner's name
@@ -310,9 +350,19 @@ Flow
    * - Top clock tree
      - ``flow/cts_top.tcl``
      - ``cts.odb``
-   * - Top routing
-     - ``flow/route_top.tcl``
-     - ``route.odb``, ``reports/congestion.rpt``, ``route_drc.rpt``
+   * - Engine clock tree
+     - ``flow/cts.tcl``
+     - ``cts.odb``
+   * - Global routing
+     - ``flow/global_route.tcl`` (engine) or ``flow/global_route_top.tcl``,
+       then at the top ``flow/clock_guides_top.tcl``
+     - ``global_route.odb``, ``route.guide``, ``reports/congestion.rpt``
+   * - Detailed routing and fill
+     - ``flow/route.tcl``
+     - ``route.odb``, ``reports/route_drc.rpt``
+   * - Engine timing ECO
+     - ``flow/extract.tcl`` (``route.spef``), then ``flow/eco.tcl``
+     - ``eco.odb``, ``reports/eco_drc.rpt``
    * - Final views
      - ``flow/final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``,

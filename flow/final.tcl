@@ -2,7 +2,9 @@
 
 source flow/common.tcl
 read_libraries SS
-read_db $build_dir/route.odb
+# The database of the last routing stage: the ECO at the engine, detailed routing at the top
+set source_stage $::env(SOURCE_STAGE)
+read_db $build_dir/$source_stage.odb
 
 # Write the database and the DEF
 write_db $build_dir/final.odb

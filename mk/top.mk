@@ -4,9 +4,10 @@ CORNERS := SS TT FF
 PYTHON_EXE ?= python3
 HANDOFF_VIEWS := final.gds final.lef $(foreach corner,$(CORNERS),final_$(corner).lib) final.v final.spef
 
-.PHONY: lzm_top-cts lzm_top-route handoff $(foreach level,$(LEVELS),$(level)-final $(level)-gds $(level)-views)
+.PHONY: lzm_top-cts lzm_top-global_route lzm_top-route lzm_engine-eco handoff $(foreach level,$(LEVELS),$(level)-final $(level)-gds $(level)-views)
 
 lzm_top-cts: build/lzm_top/cts.odb
+lzm_top-global_route: build/lzm_top/global_route.odb
 lzm_top-route: build/lzm_top/route.odb
 $(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/final.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds))
@@ -16,13 +17,38 @@ build/lzm_top/cts.odb: build/lzm_top/detail.odb flow/cts_top.tcl $(RULES) $(COMM
 	$(call run_step,lzm_top,cts,LEVEL=lzm_top $(OPENROAD) flow/cts_top.tcl)
 	@grep -E "^(Balance after|before repair|after repair)" build/lzm_top/logs/cts.log
 
-build/lzm_top/route.odb: build/lzm_top/cts.odb flow/route_top.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc
-	$(call run_step,lzm_top,route,LEVEL=lzm_top $(OPENROAD) flow/route_top.tcl)
-	@grep -E "^(global|routed) " build/lzm_top/logs/route.log
+# Global routing with repair, then the clock nets into the engines alone on the clock layers,
+# then detailed routing on the merged guides
+build/lzm_top/global_route.odb build/lzm_top/signal.guide &: build/lzm_top/cts.odb flow/global_route_top.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc
+	$(call run_step,lzm_top,global_route,LEVEL=lzm_top $(OPENROAD) flow/global_route_top.tcl)
+	@grep -E "^(global|round [0-9]) " build/lzm_top/logs/global_route.log
 
-# Final database, DEF, netlist, parasitics and the list of layouts to merge
-build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef $(foreach corner,$(CORNERS),build/%/final_$(corner).spef) build/%/final.stream &: build/%/route.odb flow/final.tcl $(COMMON)
-	$(call run_step,$*,final,LEVEL=$* $(OPENROAD) flow/final.tcl)
+build/lzm_top/route.guide: build/lzm_top/global_route.odb build/lzm_top/signal.guide flow/clock_guides_top.tcl $(RULES) $(COMMON)
+	$(call run_step,lzm_top,clock_guides,LEVEL=lzm_top $(OPENROAD) flow/clock_guides_top.tcl)
+	@grep -E "^Wrote .*route.guide" build/lzm_top/logs/clock_guides.log
+
+build/lzm_top/route.odb: build/lzm_top/global_route.odb build/lzm_top/route.guide flow/route.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc
+	$(call run_step,lzm_top,route,LEVEL=lzm_top $(OPENROAD) flow/route.tcl)
+
+# Timing ECO on the routed engine: repair on extracted parasitics, route the changed nets again
+lzm_engine-eco: build/lzm_engine/eco.odb
+
+build/%/route.spef: build/%/route.odb flow/extract.tcl $(COMMON)
+	$(call run_step,$*,extract_route,LEVEL=$* STAGE=route $(OPENROAD) flow/extract.tcl)
+
+build/%/eco.odb: build/%/route.odb build/%/route.spef flow/eco.tcl $(RULES) $(COMMON) constraints/%_func.sdc
+	$(call run_step,$*,eco,LEVEL=$* $(OPENROAD) flow/eco.tcl)
+	@grep -E "^(ECO cells|before|after) " build/$*/logs/eco.log
+
+# Final database, DEF, netlist, parasitics and the list of layouts to merge, from the engine's
+# ECO database and the top's routed one
+FINAL_SOURCE_lzm_engine := eco
+FINAL_SOURCE_lzm_top := route
+define final_rule
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef $(foreach corner,$(CORNERS),build/$(1)/final_$(corner).spef) build/$(1)/final.stream &: build/$(1)/$(FINAL_SOURCE_$(1)).odb flow/final.tcl $$(COMMON)
+	$$(call run_step,$(1),final,LEVEL=$(1) SOURCE_STAGE=$(FINAL_SOURCE_$(1)) $$(OPENROAD) flow/final.tcl)
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_rule,$(level))))
 
 # Stream, with the engine's own stream merged at the top
 build/%/final.gds: build/%/final.def build/%/final.stream flow/gds.py

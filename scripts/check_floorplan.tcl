@@ -261,8 +261,8 @@ if {$figure(signal_top) eq "M7"} {
 }
 
 # Scan chains: from each scan_in through SI and QN to its scan_out, one clock each
-proc clock_source {inst} {
-  set net [[$inst findITerm CLK] getNet]
+proc clock_source {inst {pin CLK}} {
+  set net [[$inst findITerm $pin] getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
     set driver [$net getFirstOutput]
@@ -319,7 +319,8 @@ for {set chain 0} {$chain < $figure(chains)} {incr chain} {
       set source [clock_source $inst]
       if {$source ni $clocks} { lappend clocks $source }
     } else {
-      set clocks [concat $clocks engine]
+      set source [clock_source $inst clk]
+      if {$source ni $clocks} { lappend clocks $source }
     }
     set net [[$inst findITerm $output] getNet]
   }

@@ -1,0 +1,122 @@
+# Timing ECO on the routed database
+#
+# Repairs the last setup and hold misses on extracted parasitics, places the new and resized
+# cells with every other cell locked, and routes only the nets whose pins changed. The hold
+# margin leaves room for flat timing, which reads hold inside a block a few ps worse than the
+# block alone.
+
+source flow/common.tcl
+
+# Stage settings
+set eco_setup_margin 5
+set eco_hold_margin 8
+set eco_max_utilization 70
+set route_threads 8
+set fill_cells {}
+foreach vt {L R SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+load_stage route {SS FF}
+source flow/rules.tcl
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# Worst and total slack of each check at each corner
+proc report_slack {label} {
+  foreach {corner side} {SS max FF max SS min FF min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
+    puts [format "%-10s %-6s %-3s WNS %9.1f ps  TNS %11.1f ps" $label $check $corner $worst $total]
+  }
+}
+
+# Read the routed parasitics at both corners
+# The kit has one set of extraction rules, so one SPEF serves both corners, as in the final step.
+# The SPEF comes from a session of its own (flow/extract.tcl), since extraction drops the router's
+# patches from the database it runs on: the detailed router then found over a million markers.
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/route.spef }
+report_slack before
+
+# Record every cell's master and location, to find what the repair adds, resizes or moves
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+
+# Repair hold first, since its buffers cost setup, then setup
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
+
+# Legalize only the new and resized cells: every other cell is locked, then placed again
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+
+# Every net on a new, resized or moved cell is routed again
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation] && $inst ni $changed} {
+    lappend changed $inst
+    incr moved
+  }
+}
+set dirty [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set dirty [$net getName] $net
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts [format "ECO cells: %d new or resized, %d moved, %d removed; %d nets to route again" \
+  [expr {[llength $changed] - $moved}] $moved $removed [dict size $dirty]]
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Route the changed nets in detail, the rest keeping their wires
+set_thread_count $route_threads
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set_thread_count $threads
+
+# Fill again and connect the supplies of the fill
+filler_placement $fill_cells
+global_connect
+save_stage eco
+
+# Time on extracted parasitics of the changed database, once it is saved
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/eco.spef }
+report_slack after
+report_checks -path_delay max -scenes SS -format end -group_path_count 10
+report_checks -path_delay min -scenes FF -format end -group_path_count 10

@@ -1,0 +1,86 @@
+# Top global routing
+
+source flow/common.tcl
+
+# Stage settings
+set route_layer_adjustment 0.25
+set route_setup_margin 20
+set route_hold_margin 10
+set route_max_utilization 70
+set route_repair_rounds 2
+set route_setup_floor -45
+# Hold misses of up to 30 ps at FF on a few input-port paths into the token skid registers stayed
+# after both rounds in the first trial (3 endpoints, TNS -54.5 ps); hold buffers placed on the
+# routed database cost no routing of the rest, so those go to detailed routing.
+set route_hold_floor -30
+
+load_stage cts {SS FF}
+source flow/rules.tcl
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set reports $build_dir/reports
+file mkdir $reports
+
+# Worst and total slack of each check at each corner
+proc report_slack {label} {
+  foreach {corner side} {SS max FF max SS min FF min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
+    puts [format "%-10s %-6s %-3s WNS %9.1f ps  TNS %11.1f ps" $label $check $corner $worst $total]
+  }
+}
+
+# The nets from the clock pin to the engines are routed in a pass of their own on the clock
+# layers (flow/clock_guides_top.tcl). Here they are routed without their rule, since the
+# incremental router lost count of edge usage on these rule nets after a repair round (GRT-0229);
+# the rule is set again before the database is saved.
+set trunk [clock_trunk_nets]
+foreach net $trunk { $net setNonDefaultRule NULL }
+
+# Route globally
+lassign $signal_layers($level) bottom_layer top_layer
+set_global_routing_layer_adjustment $bottom_layer-$top_layer $route_layer_adjustment
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack global
+
+# Repair on the global routes
+# Routed wires run longer than the placement estimate: a statistics wire across the strip had
+# 1.4 ns of wire delay behind the drivers that placement had sized. Slews, setup and hold are
+# repaired again on the routed parasitics, and the router takes up the moved and new cells.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design -max_wire_length $max_wire_length
+  repair_timing -setup -setup_margin $route_setup_margin -max_utilization $route_max_utilization
+  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $route_max_utilization
+  detailed_placement
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  report_slack "round $round"
+}
+
+# Time on the repaired global routes
+report_clock_skew -setup -scenes SS -digits 1
+report_clock_skew -hold -scenes FF -digits 1
+report_clock_latency -scenes SS -digits 1
+report_clock_latency -scenes FF -digits 1
+report_checks -path_delay max -scenes SS -format end -group_path_count 20
+report_checks -path_delay min -scenes FF -format end -group_path_count 20
+report_checks -path_delay max -scenes SS -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes FF -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+apply_clock_rules
+save_stage global_route
+write_guides $build_dir/signal.guide
+
+# Stop before detailed routing unless timing is nearly met
+set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
+if {$setup_worst < $route_setup_floor || $hold_worst < $route_hold_floor} {
+  error [format "Global route slack too low for detailed routing: setup %.1f ps at SS, hold %.1f ps at FF" \
+    $setup_worst $hold_worst]
+}

@@ -140,10 +140,8 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -apply_ndr 
 set_propagated_clock [all_clocks]
 detailed_placement
 
-# Give the registers and clock gates far from their leaf buffer a leaf buffer of their own, one for
-# each tile, fed beside the leaf buffer so that they stay at the leaf level, in the gated trees too
-# A clock gate in the north band fed over an engine from the south band had a clock slew of
-# 0.9 ns on the placement estimate.
+# Give the registers far from their leaf buffer a leaf buffer of their own, one for each tile,
+# fed beside the leaf buffer so that they stay at the leaf level
 # A leaf net that reaches from the south band over an engine to the north band routed 150 to 250 ps
 # slower than its estimate, which the balancing below cannot see.
 set units [$tech getDbUnitsPerMicron]
@@ -161,9 +159,7 @@ while {[llength $pending]} {
       lappend pending [[$inst findITerm Y] getNet]
       continue
     }
-    if {[string match ICG* $master]} { lappend pending [[$inst findITerm GCLK] getNet] }
-    if {!([string match SDFH* $master] || [string match ICG* $master]) || $driver eq "NULL"} continue
-    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {![string match SDFH* $master] || $driver eq "NULL"} continue
     lassign [$iterm getAvgXY] found x y
     lassign [$driver getAvgXY] found driver_x driver_y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach * $units} continue

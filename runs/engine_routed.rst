@@ -182,12 +182,72 @@ cells' pins because the kit has no LVS deck, and both passed, as did the
 gate-level simulation, equivalence, crossings, the routing check and the
 grid check. Each miss stands in ``signoff/pending`` with its figure.
 
+Timing ECO
+----------
+
+The engine was built again from a clean build folder with the committed
+scripts (commit 81c4ca0). Every stage up to detailed routing repeated the
+figures above exactly (setup -7.2 ps at SS, hold -8.4 ps at FF on the
+extracted parasitics, 0 router markers). ``flow/eco.tcl`` then ran on the
+routed database.
+
+The first attempt extracted the parasitics in the ECO session itself. The
+detailed router afterwards found 1,250,050 markers by 60% of its first
+pass, on the wires of nets that the ECO had not touched::
+
+    Warning: marker bloat 4x width but could not find two grids to add marker cost
+      marker -- src: net5705
+        bbox = ( 70.164, 83.646 ) - ( 70.182, 83.682 ) on Layer M3
+        Completing 60% with 1250050 violations.
+
+Extraction drops the detailed router's patches from the database it runs
+on. The run was stopped, and the parasitics now come from
+``flow/extract.tcl`` in a session of its own (``route.spef``). The second
+attempt repaired hold on 103 endpoints with 102 ``BUFx2_ASAP7_75t_R``,
+swapped three cells to SLVT for setup, legalized the new cells with every
+other cell locked (none moved), and routed the 220 nets on changed cells
+again. The detailed router ended with 0 markers::
+
+    ECO cells: 105 new or resized, 0 moved, 0 removed; 220 nets to route again
+    before     setup  SS  WNS      -7.2 ps  TNS        -8.3 ps
+    before     hold   FF  WNS      -8.4 ps  TNS       -35.2 ps
+    after      setup  SS  WNS       7.4 ps  TNS         0.0 ps
+    after      hold   SS  WNS      22.5 ps  TNS         0.0 ps
+    after      hold   FF  WNS       6.8 ps  TNS         0.0 ps
+
+The final engine holds 35,231 standard cells without taps and fill, 3,863
+taps and the 16 register files. The timing views for the top
+(``lzm_engine_{SS,TT,FF}.lib``, one session a corner, from an SDC without
+driving cells) give a clock tree path of 203.0 to 287.0 ps at SS.
+
+Whole sign-off run after the ECO
+--------------------------------
+
+``signoff run signoff/lzm_engine.toml --record`` on the ECO database (all
+checks, both modes, every corner, six jobs, 16 minutes) passed 25 checks,
+slack among them, and left three open under their rows in
+``signoff/pending``; the record check is not applicable in a recording run,
+which wrote ``runs/signoff.csv``::
+
+    OPEN  electrical   7 of 13 items passed, 410 s
+            fail slew/func/SS: 23 pins over; worst u_front.u_mem_qword.u_clock_gate.u_icg/SE 0.3547 ns (at most 0.32)
+    OPEN  clocks       8 of 10 items passed, 752 s
+            fail slew/func/TT: 80.951 ps (at most 60), u_front.e1_offset[10]$_SDFFE_PP0P_/CLK; 15 of 4837 pins over
+    OPEN  ir           0 of 2 items passed, 972 s
+            fail drop/VDD: 1.7501 % (at most 0.5), 12.3 mV at e5_distance[10]$_DFF_P_ (106.245, 85.05)
+            fail drop/VSS: 1.8417 % (at most 0.5), 12.9 mV at clkbuf_leaf_137_clk_regs (85.05, 88.02)
+    figures: ... cell_area_um2=4979.8 ... power_mw=150.48 period_ns=0.909 setup_slack_ns=0.007405 hold_slack_ns=0.006816 ...
+    SIGNOFF OPEN lzm_engine (not signed off): 25 passed; open: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A run just before it, on the same database, failed slack only because the
+three pending rows for setup and hold no longer had a miss under them
+("nothing fails under the pending row ...: remove the row"); the rows were
+removed. OPEN is not signed off: the three classes above still miss their
+limits.
+
 Next steps
 ----------
 
-- A hold and setup repair on the routed database as a stage of its own
-  (incremental global and detailed routing of the changed nets), for the
-  12 hold and 2 setup endpoints.
 - Clock skew and clock-pin slew: balance the gated front-end branches
   against the ungated tree, and shorten the long leaf nets.
 - Rule (a): keep the trunk nets' detailed routes on M5 and M6 down to the

@@ -5,14 +5,9 @@ source flow/common.tcl
 # Stage settings
 set route_layer_adjustment 0.25
 set route_setup_margin 20
-set route_hold_margin 10
 set route_max_utilization 70
 set route_repair_rounds 2
 set route_setup_floor -45
-# Hold misses of up to 30 ps at FF on a few input-port paths into the token skid registers stayed
-# after both rounds in the first trial (3 endpoints, TNS -54.5 ps); hold buffers placed on the
-# routed database cost no routing of the rest, so those go to detailed routing.
-set route_hold_floor -30
 
 load_stage cts {SS FF}
 source flow/rules.tcl
@@ -48,13 +43,16 @@ report_slack global
 
 # Repair on the global routes
 # Routed wires run longer than the placement estimate: a statistics wire across the strip had
-# 1.4 ns of wire delay behind the drivers that placement had sized. Slews, setup and hold are
-# repaired again on the routed parasitics, and the router takes up the moved and new cells.
+# 1.4 ns of wire delay behind the drivers that placement had sized. Slews and setup are repaired
+# again on the routed parasitics, and the router takes up the moved and new cells.
+# Hold is not repaired here. Inside the incremental block the resizer routes again after every
+# hold buffer, and with hold at -150 ps at FF on the global routes (scan inputs of the token skid
+# registers) one round had not ended after 25 minutes. Hold is repaired on the routed database,
+# where extracted parasitics need no such update.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_route -start_incremental
   repair_design -max_wire_length $max_wire_length
   repair_timing -setup -setup_margin $route_setup_margin -max_utilization $route_max_utilization
-  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $route_max_utilization
   detailed_placement
   global_connect
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
@@ -77,10 +75,8 @@ apply_clock_rules
 save_stage global_route
 write_guides $build_dir/signal.guide
 
-# Stop before detailed routing unless timing is nearly met
+# Stop before detailed routing unless setup is nearly met
 set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
-set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
-if {$setup_worst < $route_setup_floor || $hold_worst < $route_hold_floor} {
-  error [format "Global route slack too low for detailed routing: setup %.1f ps at SS, hold %.1f ps at FF" \
-    $setup_worst $hold_worst]
+if {$setup_worst < $route_setup_floor} {
+  error [format "Global route setup slack too low for detailed routing: %.1f ps at SS" $setup_worst]
 }

@@ -259,16 +259,19 @@ instance count, since the scan links between branches of a tree of about
 880 ps need about two buffers a register with 5% derates.
 
 ``flow/global_route_top.tcl`` routes globally on M2 to M7 with the kit's
-layer adjustment of 0.25 and repairs twice on the global routes, as the
-engine does (slews and wire length, setup with a margin of 20 ps, hold with
-10 ps, each round followed by an incremental global route). On the frozen
-RTL without these rounds, a statistics wire across the strip had 1.4 ns of
-wire delay behind drivers sized on placement estimates. The nets from
+layer adjustment of 0.25 and repairs twice on the global routes (slews and
+wire length, then setup with a margin of 20 ps, each round followed by an
+incremental global route). On the frozen RTL without these rounds, a
+statistics wire across the strip had 1.4 ns of wire delay behind drivers
+sized on placement estimates. Unlike the engine's rounds, these leave hold
+alone: inside the incremental block the resizer routes again after every
+hold buffer, and with hold at -150 ps at FF on the top's global routes one
+round had not ended after 25 minutes. Hold at the top is left to a repair on
+the routed database (``flow/eco.tcl`` serves both levels). The nets from
 ``clk`` to the engine pins are routed in this pass without their clock
 rule, since the incremental router lost its count of edge usage on them
 (``GRT-0229``), and the rule is set again before the database is saved. The
-stage stops when setup is worse than -45 ps at SS or hold worse than
--10 ps at FF.
+stage stops when setup is worse than -45 ps at SS.
 
 ``flow/clock_guides_top.tcl`` then routes those nets alone, in a session of
 its own with every other signal net set aside as special, on M6 and M7 as

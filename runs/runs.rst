@@ -174,3 +174,39 @@ and (c) counts supply shapes only. A dash means the stage was not reached.
      - -
      - 2,996 placed
      - not run
+   * - Engine ECO on the routed database (Engine routed)
+     - ``lzm_engine``
+     - GDS and views, from the ECO database
+     - -7.2 / -8.3 routed; +7.4 / 0 after the ECO (extracted)
+     - +3.5 / -8.4 routed; +22.5 / +6.8 after the ECO
+     - -
+     - 0 router markers; signoff drc pass
+     - 5,092 (35,231 cells, 3,863 taps), utilization 49.2%
+     - not run
+   * - Trial 1: scan chains through top flops, engine clock-tree views (Top routed)
+     - ``lzm_top``
+     - global route with repair, stopped on its hold floor
+     - +0.7 / 0 after the tree; -182.9 / -2,597 global; -28.1 / -147 after two rounds
+     - -5.9 / -20.2 after the tree; -55.9 FF global; +12.1 / -25.8 after two rounds
+     - 0 at 0.25
+     - -
+     - -
+     - not run
+   * - Trial 2: leaf buffers for clock gates (Top routed)
+     - ``lzm_top``
+     - global route, hold round stopped by hand after 25 minutes
+     - -4.0 / -4.0 after the tree; -126.4 / -3,710 global
+     - +1.7 / -25.3 after the tree; -37.5 / -51.5 global (TNS -8,766 at FF)
+     - 0 at 0.25
+     - -
+     - -
+     - not run
+   * - Trial 3: no leaf buffers for clock gates, final engine views (Top routed)
+     - ``lzm_top``
+     - global route, hold round stopped by hand after 10 minutes
+     - -4.7 / -4.7 after the tree; -95.3 / -1,339 global
+     - +1.8 / -24.3 after the tree; -134.3 / -149.9 global (TNS -2,392 at FF)
+     - 0 at 0.25
+     - -
+     - -
+     - not run

@@ -87,9 +87,50 @@ run_check check_flat_timing {
       error "report_parasitic_annotation gave no count"
     }
     if {$unannotated + $partial > 0} {
+      # A driver whose net has no load, such as a dummy clock load or an unread input, has no
+      # wire to extract and nothing to time, so it is counted apart. Every other driver without
+      # parasitics fails the check.
       sta::with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
-      puts [join [lrange [split $listing \n] 0 20] \n]
-      error "$unannotated drivers have no parasitics and $partial have only some"
+      set section ""
+      set missing {}
+      set loadless 0
+      foreach line [split $listing \n] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        if {[regexp {^Found \d+ (partially unannotated|unannotated) drivers} $name -> section]} continue
+        if {$section eq ""} { error "unparsed line '$name' in the annotation report" }
+        set pattern [string map {[ \[ ] \]} $name]
+        set object [get_pins -quiet $pattern]
+        if {[llength $object] == 1} {
+          set net [get_nets -quiet -of_objects $object]
+        } elseif {[llength [get_ports -quiet $pattern]] == 1} {
+          # A port's net has the port's name at the top
+          set net [get_nets -quiet $pattern]
+        } else {
+          error "driver '$name' of the annotation report is not one pin or port"
+        }
+        set loads 0
+        if {[llength $net] == 1} {
+          foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] in {input inout}} { incr loads }
+          }
+          foreach port [get_ports -quiet -of_objects $net] {
+            if {[get_property $port direction] in {output inout}} { incr loads }
+          }
+        }
+        if {$section eq "unannotated" && $loads == 0} {
+          incr loadless
+        } else {
+          lappend missing $name
+          # The check has failed by then; the rest need not be sorted
+          if {[llength $missing] >= 100} break
+        }
+      }
+      puts "Drivers without parasitics whose net has no load: $loadless"
+      if {[llength $missing] > 0} {
+        puts [join [lrange $missing 0 20] \n]
+        error "[expr {[llength $missing] >= 100 ? "at least " : ""}][llength $missing] drivers have no parasitics or only some on a net with loads ($unannotated unannotated and $partial partial in all)"
+      }
     }
   }
 

@@ -253,3 +253,59 @@ top's 20 pass, chains 0 to 15 through the engines and the top flops on
 their way (lengths 1,209 to 1,220). Chain 17 shifts 901 of its 903 flops
 with 233 mismatches: two of its links race through, which matches the
 hold misses on scan links between branches of the top's tree.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/lzm_top.toml --record`` ran on the routed top (both
+modes, every corner, eight jobs), with the engines read through their
+views and counted at the 150.5 mW of the engine's own run. A first start of
+the same command was stopped after 28 minutes, since ``signoff/pending``
+still held the rows written before the top was routed, and the checks that
+passed failed on them ("nothing fails under the pending row ...: remove the
+row"); those rows were removed and the run started again. At the time this
+record was written the second run had reported 24 checks, 20 passing and
+four failing::
+
+    PASS  lock, size, design, structure, bench, coverage, gatesim, placement, mutants, grid,
+          parasitics, electrical, corners, macros, crossings, lvs, exceptions, constrained, sdc, power
+    FAIL  equiv        5 of 6 items passed, 238 s
+            fail macros: 12 of 2788 macro inputs differ from the synthesised netlist: u_engine3/scan_in[0], u_engine3/scan_in[1], u_engine3/scan_in[2], u_engine3/scan_in[3], u_engine2/scan_in[0] and 7 more
+    FAIL  rtl          5 of 6 items passed, 320 s
+            fail macros: 12 of 2788 macro inputs differ from the RTL: (the same pins)
+    FAIL  slack        29 of 36 items passed, 2153 s
+            fail setup/func/SS: -0.01928 ns (at least 0), tok0_ready to u_token_out0.u_skid_gate.u_icg/ENA; 2 of 7518 endpoints miss, by 0.02425 ns in all
+            fail hold/func/FF: -0.10146 ns (at least 0), u_token_out0.skid_data[0]$_DFF_P_/QN to tok0_last$_SDFFE_PN0P_/SI; 673 of 7518 endpoints miss, by 11.93 ns in all
+            (hold also at SS and TT, and the same in shift)
+    FAIL  clocks       11 of 16 items passed, 2759 s
+            fail port_skew/func/SS/clk: 0.072708 ns (at most 0.04545), u_token_out0.skid_last$_DFF_P_/CLK at 0.6969, mean 0.7696; 392 of 1002 port registers over
+            fail slew/func/TT: 77.925 ps (at most 60), u_regs.read_address[9]$_DFF_P_/CLK; 25 of 2862 pins over
+
+Routing, antenna, IR drop, DRC (KLayout windows still running), levels
+and goals had not reported when this record was committed, so the run's
+verdict, its figures in ``runs/signoff.csv`` and those six checks are not
+part of this record. The equivalence and RTL misses are the engines' scan
+inputs that the top's chains now reach through top flops: ``[[inserted]]``
+takes ports only (tried: "u_engine*/scan_in* matches no port of the final
+netlist"), so they stand as ``tool:`` rows, and the scan shift simulation
+through chains 4 to 15 stands in for them.
+
+Timing ECO on the routed top
+----------------------------
+
+``flow/eco.tcl`` was tried on the routed top (``make
+build/lzm_top/eco.odb``; the final views and the sign-off run come from
+``route.odb``, since the top's final step reads it). On the extracted
+parasitics it read setup -36.2 ps at SS and hold -98.5 ps at SS and
+-101.5 ps at FF (TNS -11,801.8 ps, 991 endpoints). Hold repair inserted only
+5 buffers, and setup repair then stopped::
+
+    [INFO RSZ-0046] Found 991 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_13057_/Y' and net 'u_token_out0.head_load' at grid (46455, 154185): found route to 1 pins, expected 2
+
+The hold misses at the top are scan links between branches of its tree
+whose clocks arrive up to 180 ps apart on the routed leaf nets, so the
+next step is the tree itself (balancing on routed or global-route
+parasitics, and no leaf net from the south band over an engine to the
+north band), not buffers on the data side.

@@ -7,17 +7,21 @@ candidates into matches of three to six bytes within 32 KB, and returns one 128-
 qword on its own valid/ready stream. The block sustains 32 bytes per cycle. The engine `lzm_engine` is a
 hardened partition placed four times under `lzm_top`, with 80 register file macros in all.
 
-![lzm_engine routed](runs/lzm_engine_routed.png)
+![lzm_top routed](runs/lzm_top_routed.png)
 
-The routed engine (run record Engine routed): sixteen register files in two rows of four bank pairs, each pair
-facing its 25 um channel, with a 9.6 um passage between the rows that carries the east-west crossbar wires.
+The routed top (run record Top routed): four engines in a row over the south band, which holds the input
+steering, the sixteen staging register files and their control; the token skid buffers sit in the north band under the
+token pins, and the AXI4-Lite registers and scan pins on the west edge. The routed engine is pictured in
+`runs/lzm_engine_routed.png` (record Engine routed).
 
 ## Targets and results
 
-The RTL, model, bench and CI figures come from commit `ca2eef5` and its CI run on a clean checkout. The
-routed engine figures come from the runs in the record Engine routed, made with the scripts of that commit,
-and from the whole `signoff` run of the engine on that database. Paths that touch the register files rest on
-their typical-only view, so those timing figures are estimates.
+The RTL, model, bench and CI figures come from commit `81c4ca0` and its CI run on a clean checkout (the RTL has
+not changed since commit `ca2eef5`). The routed figures come from the build of record in the records Engine routed
+and Top routed, made with the flow scripts of commit `c9952bd`, from the project's own checks of commit `d9f7791`, and
+from the whole `signoff` runs on those databases.
+Paths that touch the register files rest on their typical-only view, and the top reads the engines through
+their timing views, so those figures are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -27,32 +31,55 @@ their typical-only view, so those timing figures are estimates.
 | Mutants caught, engine | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | CI, `signoff --only mutants` |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI, `signoff --only mutants` |
 | Line and branch coverage | 90% (from RTL freeze) | 100% at both levels | CI, `signoff --only coverage` |
-| Engine cells | about 28,000 (ceiling 56,000) | 27,608 synthesised; 35,129 routed without taps and fill (3,863 taps) | Engine routed |
-| Top cells of its own | about 15,000 (ceiling 30,000) | 14,577 synthesised; not routed | top synthesis of this commit |
-| Engine setup, routed, SS | 0 ps | -7.2 ps, 2 endpoints | `signoff` whole on the engine |
-| Engine hold, routed, FF | 0 ps | -8.4 ps, 12 scan-input endpoints | `signoff` whole on the engine |
+| Engine cells | about 28,000 (ceiling 56,000) | 27,608 synthesised; 35,231 routed without taps and fill (3,863 taps) | Engine routed |
+| Top cells of its own | about 15,000 (ceiling 30,000) | 14,577 synthesised; 28,521 routed without taps and fill (9,964 taps) | Top routed |
+| Engine setup, routed, SS | 0 ps | +7.4 ps after the ECO | `signoff` whole on the engine |
+| Engine hold, routed, FF | 0 ps | +6.8 ps after the ECO | `signoff` whole on the engine |
 | Engine utilization, routed | 46% | 49.2% (within the 4-point tolerance) | `scripts/check_utilization.tcl` |
 | Engine clock skew | at most 100 ps | 120 to 126 ps with derates (global routes) | Engine routed |
 | Engine clock-pin slew at TT | at most 60 ps | 80.9 ps at 15 of 4,837 pins | `signoff` whole on the engine |
+| Engine slew, scan enable tree | at most 0.32 ns | 0.357 ns at 10 to 23 pins a corner | `signoff` whole on the engine |
 | Engine IR drop | at most 0.5% | 1.75% VDD, 1.84% VSS | `signoff` whole on the engine |
 | Engine DRC, LVS, routing | clean | pass (LVS traces metal and vias, since the kit has no deck) | `signoff` whole on the engine |
 | Manufacturability rules (a) / (b) / (c), engine | 0 / 0 / 0 | 914 / 0 / 0 | `scripts/check_rules.tcl` on the routed engine |
-| SLVT share | at most 25% of cells | 6.8% engine (routed) | `scripts/check_vt_mix.tcl` |
+| SLVT share | at most 25% of cells | 6.8% engine, 4.3% top (routed) | `scripts/check_vt_mix.tcl` |
+| Top setup, routed, SS (engines from their views) | 0 ps | -69.1 ps, TNS -181.2 ps | `flow/final.tcl` on the extracted top |
+| Flat setup / hold across the hierarchy | 0 ps | -38.2 ps at SS / -101.5 ps at FF | `scripts/check_flat_timing.tcl` |
+| Clock skew across the hierarchy | at most 100 ps | up to 451.5 ps (`clk`, SS) | `scripts/check_flat_timing.tcl` |
+| Manufacturability rules (a) / (b) / (c), top | 0 / 0 / 0 | 103 / 0 / 0 | `scripts/check_rules.tcl` on the routed top |
+| Scan shift through every chain | all chains | 23 of 24 (top chain 17 shifts 901 of 903) | `scripts/check_scan_shift.sh` on both routed levels |
+| Top setup / hold, routed (`signoff` slack) | 0 ps | -19.3 ps at SS (2 endpoints) / -101.5 ps at FF (673 endpoints) | `signoff` whole on the top |
+| Top clock-pin slew at TT / port skew | at most 60 ps / 45.5 ps | 77.9 ps at 25 pins / 72.7 ps at SS | `signoff` whole on the top |
 | Top outline | about 5:1 (4.7 to 5.3) | 810.0 x 167.9 um, 4.82:1 | Top first placement |
 | Channels between engines | at most 12 um | 10.4 um | Top first placement |
-| Top timing, IR drop, DRC, LVS, flat timing | statement of work | not routed yet | Top first clock tree and routing |
 
 ## Status
 
-The design is at full size and is **not signed off**. The engine is routed to GDS with no router marker and
-has had a whole `signoff` run, whose verdict is SIGNOFF FAIL on setup and hold by under 9 ps, clock-pin slew,
-slew on the scan enable tree, and IR drop. The top has a clock tree but does not route yet: its global routes
-leave the statistics and scan wires across the 810 um strip far too slow, and the router overflows when the
-clock nets into the engines are held to M6 and M7. Every open item stands in `signoff/pending` with its
-figure. Of the project's own checks, the scan shift simulation passes through the four chains of the routed
-engine, utilization and the Vt mix pass, the four-state simulation passes in CI, and the rule check fails on
-rule (a) (914 clock wire segments below M5 near their pins). Flat timing across the hierarchy has not run,
-because it needs the routed top. The RTL is frozen (below).
+The design is at full size and is **not signed off**. Both levels are routed to GDS with no router marker.
+`signoff` has run whole on the engine (both modes, every corner; figures in `runs/signoff.csv`); its whole run
+on the top had not ended when this was committed.
+
+- Engine: SIGNOFF OPEN after its timing ECO. Setup and hold are met (+7.4 ps at SS, +6.8 ps at FF); open are
+  clock-pin slew (80.9 ps against 60 at 15 pins), slew on the scan enable tree (0.357 ns against 0.32) and IR
+  drop (1.75% and 1.84% against 0.5%).
+- Top: not signed off. Its whole `signoff` run had reported 24 checks when this was committed: 20 pass (LVS,
+  electrical, power and crossings among them) and four fail, slack (setup -19.3 ps, hold -101.5 ps), clocks
+  (port skew, clock-pin slew), and equivalence and RTL on the engines' rewired scan inputs; routing, antenna, IR
+  drop, DRC, levels and goals had not reported (record Top routed). A grid study on the placed top estimated
+  well over the 2.5% IR limit with the current top grid.
+- The top's clock tree is the main open item: it is balanced on placement estimates, and its routed leaf nets
+  over the engines leave clocks up to 180 ps apart, so flat timing misses hold by 101.5 ps at FF and skew
+  reaches 451.5 ps, and one scan chain of 24 races through two links in the shift simulation. The timing ECO
+  stage (`flow/eco.tcl`) closed the engine but stopped at the top (RSZ-0074 after 5 hold buffers).
+- Where `signoff` cannot serve the design: its equivalence and RTL checks compare the engines' scan inputs as
+  macro inputs, and `[[inserted]]` takes ports only, so the 12 scan inputs of engines 1 to 3, which the top's
+  chains now reach through top flops, stand as `tool:` rows in `signoff/pending`; the scan shift simulation
+  through those chains stands in for them.
+
+Every open item stands in `signoff/pending` with its figure. Of the project's own checks, the four-state
+simulation passes in CI; on the routed databases the Vt mix and utilization pass at both levels, the scan shift
+passes 23 of 24 chains, flat timing fails at both corners, and the rule check fails rule (a) at both levels
+(914 engine and 103 top clock segments below their clock layers) with rules (b) and (c) at zero.
 
 ## RTL freeze
 
@@ -71,7 +98,8 @@ Python 3.11 with `pytest` (installed by `.ci/run`). The ASAP7 kit is read from `
 |---|---|
 | `make -j4 ci` | the test command: model tests; benches, mutants and coverage at both levels; the engine through global placement with its constraint, macro, supply and floorplan checks; both levels through detailed placement with `signoff --early`; the project's own four-state, Vt-mix, utilization and rule checks, each also run on a bad case that it must fail |
 | `make` | both levels through detailed placement, with timing, density and a picture in `build/<level>/reports/` |
-| `make lzm_engine-route lzm_engine-final lzm_engine-gds lzm_engine-abstract` | the engine through the clock tree, global routing with repair, detailed routing and fill, extraction, GDS and its views for the top |
+| `make lzm_engine-gds lzm_engine-abstract` | the engine through the clock tree, global routing with repair, detailed routing and fill, the timing ECO, extraction, GDS and its views for the top |
+| `make lzm_top-gds` | the top through its clock tree, global routing with repair, the clock-net pass, detailed routing and fill, extraction and GDS (after the engine's views) |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, runs `signoff` whole on each level and every own check, and lists each step's status (hours) |
 | `make handoff` | gathers GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make check-scan-shift` | the scan shift simulation through every chain of both levels (about eight minutes; `make check-scan-shift-cases` shows it failing on its bad cases) |

@@ -265,7 +265,7 @@ still held the rows written before the top was routed, and the checks that
 passed failed on them ("nothing fails under the pending row ...: remove the
 row"); those rows were removed and the run started again. At the time this
 record was written the second run had reported 24 checks, 20 passing and
-four failing::
+four failing, then two more (below)::
 
     PASS  lock, size, design, structure, bench, coverage, gatesim, placement, mutants, grid,
           parasitics, electrical, corners, macros, crossings, lvs, exceptions, constrained, sdc, power
@@ -281,9 +281,16 @@ four failing::
             fail port_skew/func/SS/clk: 0.072708 ns (at most 0.04545), u_token_out0.skid_last$_DFF_P_/CLK at 0.6969, mean 0.7696; 392 of 1002 port registers over
             fail slew/func/TT: 77.925 ps (at most 60), u_regs.read_address[9]$_DFF_P_/CLK; 25 of 2862 pins over
 
-Routing, antenna, IR drop, DRC (KLayout windows still running), levels
-and goals had not reported when this record was committed, so the run's
-verdict, its figures in ``runs/signoff.csv`` and those six checks are not
+Two more reported before this record was committed::
+
+    FAIL  ir           0 of 2 items passed, 3754 s
+            fail drop/VDD: 28.708 % (at most 2.5), 201 mV at u_engine3 (709.344, 98.124)
+            fail drop/VSS: 18.891 % (at most 2.5), 132 mV at u_engine0 (108, 97.74)
+    PASS  routing      6 of 6 items passed, 4207 s
+
+Antenna, DRC (KLayout windows still running), levels and goals had not
+reported when this record was committed, so the run's
+verdict, its figures in ``runs/signoff.csv`` and those four checks are not
 part of this record. The equivalence and RTL misses are the engines' scan
 inputs that the top's chains now reach through top flops: ``[[inserted]]``
 takes ports only (tried: "u_engine*/scan_in* matches no port of the final

@@ -216,6 +216,6 @@ and (c) counts supply shapes only. A dash means the stage was not reached.
      - -4.7 / -4.7 after the tree; -29.3 / -52.8 after two rounds; -69.1 / -181.2 extracted; flat -38.2 / -63.7
      - -24.3 FF after the tree; -149.9 FF global; -98.5 SS extracted; flat -98.5 SS / -101.5 FF
      - 0 at 0.25
-     - 0 router markers; signoff drc had not reported
+     - 0 router markers; signoff drc 42 (V7.M7.EN.1), SIGNOFF FAIL
      - 4,100 (28,521 cells, 9,964 taps), utilization 65.9% with the macros
      - 103 / 0 / 0

@@ -257,62 +257,84 @@ hold misses on scan links between branches of the top's tree.
 Whole sign-off run
 ------------------
 
-``signoff run signoff/lzm_top.toml --record`` ran on the routed top (both
-modes, every corner, eight jobs), with the engines read through their
-views and counted at the 150.5 mW of the engine's own run. A first start of
-the same command was stopped after 28 minutes, since ``signoff/pending``
-still held the rows written before the top was routed, and the checks that
-passed failed on them ("nothing fails under the pending row ...: remove the
-row"); those rows were removed and the run started again. At the time this
-record was written the second run had reported 24 checks, 20 passing and
-four failing, then two more (below)::
+``signoff run signoff/lzm_top.toml --record`` ran whole on the build of
+record (both modes, every corner, eight jobs, 5,989 s), with the engines
+read through their views and counted at the 150.5 mW of the engine's own
+run. A first start in an earlier session had been stopped after 28 minutes,
+since ``signoff/pending`` still held rows written before the top was
+routed, and a second one had not ended when that session stopped. The
+third ran to its verdict::
 
-    PASS  lock, size, design, structure, bench, coverage, gatesim, placement, mutants, grid,
-          parasitics, electrical, corners, macros, crossings, lvs, exceptions, constrained, sdc, power
-    FAIL  equiv        5 of 6 items passed, 238 s
-            fail macros: 12 of 2788 macro inputs differ from the synthesised netlist: u_engine3/scan_in[0], u_engine3/scan_in[1], u_engine3/scan_in[2], u_engine3/scan_in[3], u_engine2/scan_in[0] and 7 more
-    FAIL  rtl          5 of 6 items passed, 320 s
-            fail macros: 12 of 2788 macro inputs differ from the RTL: (the same pins)
-    FAIL  slack        29 of 36 items passed, 2153 s
-            fail setup/func/SS: -0.01928 ns (at least 0), tok0_ready to u_token_out0.u_skid_gate.u_icg/ENA; 2 of 7518 endpoints miss, by 0.02425 ns in all
-            fail hold/func/FF: -0.10146 ns (at least 0), u_token_out0.skid_data[0]$_DFF_P_/QN to tok0_last$_SDFFE_PN0P_/SI; 673 of 7518 endpoints miss, by 11.93 ns in all
-            (hold also at SS and TT, and the same in shift)
-    FAIL  clocks       11 of 16 items passed, 2759 s
-            fail port_skew/func/SS/clk: 0.072708 ns (at most 0.04545), u_token_out0.skid_last$_DFF_P_/CLK at 0.6969, mean 0.7696; 392 of 1002 port registers over
-            fail slew/func/TT: 77.925 ps (at most 60), u_regs.read_address[9]$_DFF_P_/CLK; 25 of 2862 pins over
+    SIGNOFF FAIL lzm_top (not signed off): 22 passed; failed: drc; open: equiv, rtl, ir, slack, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-Two more reported before this record was committed::
+The 22 that pass are lock, size, design, structure, bench, coverage,
+gatesim, mutants, grid, lvs, parasitics, electrical, corners, power,
+placement, crossings, macros, exceptions, constrained, sdc, routing and
+goals. The others, by class:
 
-    FAIL  ir           0 of 2 items passed, 3754 s
-            fail drop/VDD: 28.708 % (at most 2.5), 201 mV at u_engine3 (709.344, 98.124)
-            fail drop/VSS: 18.891 % (at most 2.5), 132 mV at u_engine0 (108, 97.74)
-    PASS  routing      6 of 6 items passed, 4207 s
+.. list-table::
+   :header-rows: 1
 
-Antenna, DRC (KLayout windows still running), levels and goals had not
-reported when this record was committed, so the run's
-verdict, its figures in ``runs/signoff.csv`` and those four checks are not
-part of this record. The equivalence and RTL misses are the engines' scan
-inputs that the top's chains now reach through top flops: ``[[inserted]]``
-takes ports only (tried: "u_engine*/scan_in* matches no port of the final
-netlist"), so they stand as ``tool:`` rows, and the scan shift simulation
-through chains 4 to 15 stands in for them.
+   * - Class
+     - Check
+     - Figure
+   * - Timing
+     - slack
+     - setup -19.3 ps at SS (2 endpoints, ``tok0_ready`` to the clock gate
+       enable of ``u_token_out0``'s skid buffer); hold -98.5 ps at SS and
+       TT, -101.5 ps at FF (150, 308 and 673 of 7,518 endpoints), in both
+       modes, on scan links between branches of the top's tree
+   * - Clocks
+     - clocks
+     - port skew 72.7 ps at SS, 62.2 at TT, 67.9 at FF against 45.5 ps;
+       clock-pin slew 77.9 ps against 60 at 25 of 2,862 pins, in both modes
+   * - Power
+     - ir
+     - 28.71% VDD (201 mV at ``u_engine3``) and 18.89% VSS (132 mV at
+       ``u_engine0``) against 2.5%
+   * - Layout
+     - drc
+     - 42 markers of V7.M7.EN.1 at the core's top edge (y 166.86), where
+       the M7 straps end under an M8 strap; the deck ran on 276 of the
+       die's 1,377 windows
+   * - Function
+     - equiv, rtl
+     - 12 of 2,788 macro inputs differ, the scan inputs of engines 1 to 3
+       that the top's chains reach through top flops
+   * - Hierarchy
+     - levels
+     - the engine's own run says OPEN
+
+The run wrote its 13 figures to ``runs/signoff.csv`` (cell area
+3,808.9 um2, power 744.6 mW, setup slack -0.01928 ns, hold slack
+-0.10146 ns, 531,422 um of wire). Antenna is not applicable, since the kit
+has no antenna rules. The equivalence and RTL misses stand as ``tool:``
+rows: ``[[inserted]]`` takes ports only (tried: "u_engine*/scan_in* matches
+no port of the final netlist"), and the scan shift simulation through
+chains 4 to 15 stands in for them. The mutation check passed with two
+survivors, which are answered by tests in the next record::
+
+    survivor 3 (all): rtl/lzm_bank.sv:109: u_engine1.u_front.g_bank[0].u_bank.scrub_grant_mem stuck at 1
+    survivor 91 (control): rtl/lzm_regs.sv:66: u_regs.s_axil_awvalid stuck at 1 in 'write_ready & s_axil_awvalid'
 
 Timing ECO on the routed top
 ----------------------------
 
-``flow/eco.tcl`` was tried on the routed top (``make
-build/lzm_top/eco.odb``; the final views and the sign-off run come from
-``route.odb``, since the top's final step reads it). On the extracted
-parasitics it read setup -36.2 ps at SS and hold -98.5 ps at SS and
--101.5 ps at FF (TNS -11,801.8 ps, 991 endpoints). Hold repair inserted only
-5 buffers, and setup repair then stopped::
+``flow/eco.tcl`` was tried on the routed top, first in the earlier session
+(``make build/lzm_top/eco.odb``, hold repair first) and then on a copy of
+the build of record. On the extracted parasitics it read setup -36.2 ps at
+SS and hold -98.5 ps at SS and -101.5 ps at FF (TNS -11,801.8 ps, 991
+endpoints). Both times the setup repair stopped on a net that its
+buffering could not find a global route for, after and before hold
+repair alike::
 
-    [INFO RSZ-0046] Found 991 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 5 hold buffers.
     [ERROR RSZ-0074] Failed to build tree from global routes for pin '_13057_/Y' and net 'u_token_out0.head_load' at grid (46455, 154185): found route to 1 pins, expected 2
 
-The hold misses at the top are scan links between branches of its tree
-whose clocks arrive up to 180 ps apart on the routed leaf nets, so the
-next step is the tree itself (balancing on routed or global-route
-parasitics, and no leaf net from the south band over an engine to the
-north band), not buffers on the data side.
+At the top the stage now repairs setup by sizing and Vt swaps only
+(``-skip_buffering``), then hold. On the copy of the build of record that
+took hold at FF from -101.5 to -21.4 ps (TNS -29.1 ps) and at SS to +9.4 ps,
+with 1,562 hold buffers (the resizer's summary line reads "Inserted 5 hold
+buffers"; the count comes from the cells the database gained), and routed
+them with 0 markers. Setup stayed at -36.4 ps at SS: sizing finds nothing
+on the two skid clock gate enables from ``tok0_ready``, whose gate is
+clocked about 270 ps before its registers.

@@ -49,6 +49,7 @@ their timing views, so those figures are estimates.
 | Manufacturability rules (a) / (b) / (c), top | 0 / 0 / 0 | 103 / 0 / 0 | `scripts/check_rules.tcl` on the routed top |
 | Scan shift through every chain | all chains | 23 of 24 (top chain 17 shifts 901 of 903) | `scripts/check_scan_shift.sh` on both routed levels |
 | Top setup / hold, routed (`signoff` slack) | 0 ps | -19.3 ps at SS (2 endpoints) / -101.5 ps at FF (673 endpoints) | `signoff` whole on the top |
+| Top DRC, LVS, routing | clean | DRC 42 markers (V7.M7.EN.1); LVS and routing pass | `signoff` whole on the top |
 | Top IR drop | at most 2.5% | 28.7% VDD, 18.9% VSS | `signoff` whole on the top |
 | Top clock-pin slew at TT / port skew | at most 60 ps / 45.5 ps | 77.9 ps at 25 pins / 72.7 ps at SS | `signoff` whole on the top |
 | Top outline | about 5:1 (4.7 to 5.3) | 810.0 x 167.9 um, 4.82:1 | Top first placement |
@@ -57,16 +58,15 @@ their timing views, so those figures are estimates.
 ## Status
 
 The design is at full size and is **not signed off**. Both levels are routed to GDS with no router marker.
-`signoff` has run whole on the engine (both modes, every corner; figures in `runs/signoff.csv`); its whole run
-on the top had not ended when this was committed.
+`signoff` has run whole on both levels (both modes, every corner; figures in `runs/signoff.csv`).
 
 - Engine: SIGNOFF OPEN after its timing ECO. Setup and hold are met (+7.4 ps at SS, +6.8 ps at FF); open are
   clock-pin slew (80.9 ps against 60 at 15 pins), slew on the scan enable tree (0.357 ns against 0.32) and IR
   drop (1.75% and 1.84% against 0.5%).
-- Top: not signed off. Its whole `signoff` run had reported 26 checks when this was committed: 21 pass (LVS,
-  routing, electrical, power and crossings among them) and five fail: slack (setup -19.3 ps, hold -101.5 ps),
-  clocks (port skew, clock-pin slew), IR drop (28.7% VDD, 18.9% VSS against 2.5%), and equivalence and RTL on the
-  engines' rewired scan inputs; antenna, DRC, levels and goals had not reported (record Top routed).
+- Top: SIGNOFF FAIL, 22 checks passed. Failed: DRC (42 markers of V7.M7.EN.1 where the M7 straps end at the
+  core's top edge). Open: slack (setup -19.3 ps, hold -101.5 ps), clocks (port skew 72.7 ps against 45.5,
+  clock-pin slew 77.9 ps against 60), IR drop (28.7% VDD, 18.9% VSS against 2.5%), equivalence and RTL on the
+  engines' rewired scan inputs, and levels, since the engine's own run is OPEN (record Top routed).
 - The top's clock tree is the main open item: it is balanced on placement estimates, and its routed leaf nets
   over the engines leave clocks up to 180 ps apart, so flat timing misses hold by 101.5 ps at FF and skew
   reaches 451.5 ps, and one scan chain of 24 races through two links in the shift simulation. The timing ECO

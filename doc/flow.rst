@@ -122,17 +122,36 @@ Power grid
    * - M7
      - none
      - one-track (0.032 um) straps, ground on track 4n+3 and power on 4n+1,
-       every 2.56 um, joined to the engines' M6 pins
+       every 2.56 um, and over each engine on every group of four tracks,
+       joined there to the engine's M6 pins
    * - M8
      - none
-     - 1.6 um straps, each net every 20 um
+     - 1.5 um straps, each net every 4 um, clear of the core's top and
+       bottom edges
    * - M9
      - none
-     - 1.6 um straps, each net every 50 um, on the bump pitch
+     - 16 um straps, each net every 50 um, under the bump pads
 
 A wider M7 strap would need 0.072 um of spacing to a chip wire on a
 reserved track, which no width between two reserved tracks leaves, so the
-top's M7 straps are single tracks. The grid builder keeps wide-wire spacing
+top's M7 straps are single tracks. Over the engines they stand on every
+track that neither the reservation nor the top's own wires (tracks 4n+2)
+need: an engine's supply current enters the top grid at its M6 straps,
+which spread it along only a few um (1.3 ohm a um on a 0.288 um strap), so
+the drop at an engine falls with the number of M7 straps that cross its
+pins. Elsewhere they stay 2.56 um apart, since with straps on two tracks of
+every four a clock wire with double spacing fits on no M7 track, and the
+global router took the rule off a clock net in a channel between the
+engines after 50 rounds of overflow repair. On the
+top's floorplan, with the bumps as sources and the engines at their whole
+run's power, the drop at the engines read 28.6% with M7 straps every
+2.56 um, 1.6 um M8 every 20 um and 1.6 um M9, 10.6% with 2 um M8 every
+6 um and 16 um M9, and 3.8% with this grid (studies with the sign-off
+tool's drop analysis outside the flow, record Top grid and timing ECO).
+The rest is the engines' own M6 straps. M8 is limited to 2 um by the kit.
+Each M8 strap is kept clear of the core's top and bottom edges, where the
+M7 straps end, since a V7 via on a strap end has no M7 enclosure beyond it
+(V7.M7.EN.1). The grid builder keeps wide-wire spacing
 from routing blockages, so the track reservations are made after the grid,
 and the rules script stops if any supply shape or via lies on a reserved
 track. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias one of
@@ -229,7 +248,10 @@ Top clock tree and routing
 #. Registers more than 40 um from their leaf buffer get a leaf buffer of
    their own for each 40 um tile, fed beside the old one, because a leaf
    net that runs from the south band over an engine to the north band
-   routes much slower than its estimate.
+   routes much slower than its estimate. This covers the trees behind the
+   clock gates, where the new buffer hangs on the gate's own net, and the
+   ``axil_clk`` tree, whose leaf nets of 100 to 200 um gave register clock
+   pins up to 78 ps of slew.
 #. Each register file gets a ``BUFx12_ASAP7_75t_L`` of its own beside its
    pins, fed from the net above the nearest leaf of the ungated tree.
 #. The engine trunk runs 3 um under the engine row: one buffer midway
@@ -285,10 +307,10 @@ with the ``FILLER`` cells of every flavour, since each carries its own
 threshold implant. The engine pins lie on M5 under the engine's M6
 obstruction, so the last short stretch into each pin is on M5.
 
-Engine timing ECO
------------------
+Timing ECO
+----------
 
-``flow/eco.tcl`` takes the routed engine and reads its parasitics at SS and
+``flow/eco.tcl`` takes a routed level and reads its parasitics at SS and
 FF from ``route.spef``, which ``flow/extract.tcl`` writes with the kit's
 rules in a session of its own: extraction drops the detailed router's
 patches from the database it runs on, and a detailed route after it found
@@ -299,7 +321,13 @@ resized cells are legalized with every other cell locked, the wires of
 every net on a changed or moved cell are removed, and the incremental
 global router and the detailed router route those nets again while the rest
 keep their wires. The rows are filled again and the result is
-``eco.odb``, from which the engine's final views come.
+``eco.odb``, from which each level's final views come.
+
+At the top, buffering for setup stopped on ``RSZ-0074`` (the global route
+rebuilt from the wires of one net reached one of its two pins), so the top
+repairs setup by sizing and Vt swaps only, and then hold. On the first
+routed top this took hold at FF from -101.5 to -21.4 ps with 1,562 hold
+buffers (record Top routed).
 
 Final views and streams
 -----------------------
@@ -351,7 +379,7 @@ Flow
      - ``flow/abstract.tcl``, one session a corner
      - ``lzm_engine.lef``, ``lzm_engine_{SS,TT,FF}.lib``
    * - Top clock tree
-     - ``flow/cts_top.tcl``
+     - ``flow/cts_top.tcl``, with ``clock_balance.tcl``
      - ``cts.odb``
    * - Engine clock tree
      - ``flow/cts.tcl``
@@ -363,7 +391,7 @@ Flow
    * - Detailed routing and fill
      - ``flow/route.tcl``
      - ``route.odb``, ``reports/route_drc.rpt``
-   * - Engine timing ECO
+   * - Timing ECO
      - ``flow/extract.tcl`` (``route.spef``), then ``flow/eco.tcl``
      - ``eco.odb``, ``reports/eco_drc.rpt``
    * - Final views

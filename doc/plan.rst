@@ -610,7 +610,9 @@ also decode the words back to bytes.
        access in the first cycle after it.
    * - ``registers``
      - ID, CONFIG, SCRATCH with WSTRB, unmapped reads, a read and write of
-       one register at one edge, a statistics clear against increments.
+       one register at one edge, a statistics clear against increments, and
+       writes whose AWVALID or WVALID falls in the ready cycle, which must
+       not be performed.
    * - ``wrap_64k``, ``engines``
      - Engine cases sent through all four engines.
 
@@ -708,9 +710,6 @@ legal stimulus. Each was worked through by hand.
        the position inside its aligned group of eight; the stale bounds split
        such a group only at an entry exactly 32,768 bytes old, which the
        scrubber never leaves.
-   * - Top: AWVALID stuck at 1 in the write acceptance (``lzm_regs``)
-     - It differs only when AWVALID falls before its handshake, which AXI4
-       forbids.
    * - Top: a staging read enable (``lzm_staging``), in some draws
      - A quarter is read as the previous qword's look-ahead and the macro
        holds its output, so an extra or a skipped read returns the same data.

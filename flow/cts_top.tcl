@@ -20,6 +20,7 @@ set staging_clock_pins {rclk wclk}
 
 load_stage detail {SS FF}
 source flow/rules.tcl
+source flow/clock_balance.tcl
 set block [ord::get_db_block]
 
 # Worst and total slack of each check at each corner
@@ -42,56 +43,7 @@ proc report_tree {label} {
   report_slack $label
 }
 
-# Mean late arrival at SS over a list of clock pins
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Clock pins of a clock's registers, without the macros
-set block_masters {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master isBlock]} { lappend block_masters [$master getName] }
-  }
-}
-proc register_clock_pins {clock} {
-  global block_masters
-  set found {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni $block_masters} { lappend found $pin }
-  }
-  return $found
-}
-
-proc instance_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-# Put one delay buffer in front of some clock pins, beside the first of them
-# New nets are named apart from their buffers, since a SPEF reader takes a net's node that shares
-# an instance's name for a pin of that instance.
-proc delay_pins {iterms} {
-  global delay_buffer
-  lassign [[[lindex $iterms 0] getInst] getLocation] x y
-  insert_buffer -buffer_cell $delay_buffer -load_pins [lmap iterm $iterms {instance_pin $iterm}] \
-    -location [list [microns $x] [microns $y]] -buffer_name clock_delay -net_name clock_delayed
-}
-
-# Read the engine's own clock insertion from its slow view
-# A view written with ideal clocks has no insertion in its arcs, which shows as a minimum clock tree
-# path of zero, so the engines are then balanced at their pins.
-set engine_view [lsearch -inline [macro_libraries SS] *lzm_engine_SS.lib]
-set handle [open $engine_view]
-set text [read $handle]
-close $handle
-foreach side {min max} {
-  set tree($side) 0.0
-  regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"" $text -> tree($side)
-}
-set engine_insertion [expr {$tree(min) > 0 ? ($tree(min) + $tree(max)) / 2.0 : 0.0}]
-puts [format "Engine clock tree path at SS %.1f to %.1f ps, insertion taken as %.1f ps" $tree(min) $tree(max) $engine_insertion]
+set engine_insertion [engine_insertion]
 
 # Estimate clock wires on M5
 # The kit's clock wire value assumes a lower layer and about 2.7 times the resistance of M5.
@@ -126,10 +78,6 @@ foreach port {clk s_axil_aclk} {
 }
 detailed_placement
 
-proc buffered_net {port} {
-  set iterm [lindex [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] 0]
-  return [[[$iterm getInst] findITerm Y] getNet]
-}
 set clock_net [buffered_net clk]
 set axil_net [buffered_net s_axil_aclk]
 
@@ -143,9 +91,11 @@ detailed_placement
 # Give the registers far from their leaf buffer a leaf buffer of their own, one for each tile,
 # fed beside the leaf buffer so that they stay at the leaf level
 # A leaf net that reaches from the south band over an engine to the north band routed 150 to 250 ps
-# slower than its estimate, which the balancing below cannot see.
+# slower than its estimate, which the balancing below cannot see, and leaf nets of 100 to 200 um
+# behind clock gates and in the AXI4-Lite tree gave register clock pins 70 to 78 ps of slew.
+# Registers behind a clock gate get their buffer on the gate's own net.
 set units [$tech getDbUnitsPerMicron]
-set pending [list $clock_net]
+set pending [list $clock_net $axil_net]
 set split 0
 while {[llength $pending]} {
   set pending [lassign $pending net]
@@ -157,6 +107,10 @@ while {[llength $pending]} {
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master]} {
       lappend pending [[$inst findITerm Y] getNet]
+      continue
+    }
+    if {[string match ICG* $master]} {
+      lappend pending [[$inst findITerm GCLK] getNet]
       continue
     }
     if {![string match SDFH* $master] || $driver eq "NULL"} continue
@@ -175,9 +129,11 @@ while {[llength $pending]} {
     }
     insert_buffer -buffer_cell $clock_buffer -load_pins [lmap iterm $iterms {instance_pin $iterm}] \
       -location [list [microns $x] [microns $y]] -buffer_name clock_leaf -net_name clock_leaf_net
-    set input [[[[[lindex $iterms 0] getNet] getFirstOutput] getInst] findITerm A]
-    $input disconnect
-    $input connect [[[$driver getInst] findITerm A] getNet]
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[[[[lindex $iterms 0] getNet] getFirstOutput] getInst] findITerm A]
+      $input disconnect
+      $input connect [[[$driver getInst] findITerm A] getNet]
+    }
     incr split
   }
 }
@@ -260,94 +216,14 @@ foreach {side first second} {west 0 1 east 2 3} {
 }
 set engine_clock_pins [lmap pin $engine_pins {instance_pin [lindex $pin 0]}]
 
-# Collect the branches of the core clock tree: each clock gate, and each leaf net of the ungated
-# tree, with the pins to delay and the register clock pins that each one times
-# Registers and register files are the sinks, and the engines hang on a trunk of their own.
-proc is_register {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[string match SDFH* [$master getName]] || ([$master isBlock] && [$master getName] ne "lzm_engine")}]
-}
-
-proc registers_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[is_register $iterm]} {
-      lappend found [instance_pin $iterm]
-    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend found {*}[registers_below [[[$iterm getInst] findITerm Y] getNet]]
-    }
-  }
-  return $found
-}
-
-set branches {}
-set pending [list $clock_net]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      lappend pending [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $master]} {
-      set registers [registers_below [[$inst findITerm GCLK] getNet]]
-      if {[llength $registers]} { lappend branches [list [list $iterm] $registers] }
-    } else {
-      lappend loads $iterm
-    }
-  }
-  set registers [lmap iterm $loads {if {[is_register $iterm]} { instance_pin $iterm } else continue}]
-  if {![llength $registers]} continue
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [llength $loads] == [llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} { set iterm } else continue}]]} {
-    set loads [list [[$driver getInst] findITerm A]]
-  }
-  lappend branches [list $loads $registers]
-}
-puts "Branches of the core clock tree: [llength $branches]"
-
-# Delay every branch that is early to the latest one
+# Balance the branches of the core clock tree to the latest one, then single registers
 # The tree builder balances the gated branches against the ungated ones by about 170 ps only.
-set stages 0
-set inserted 0
-while 1 {
-  estimate_parasitics -placement
-  set means [lmap branch $branches {mean_arrival [lindex $branch 1]}]
-  set latest [tcl::mathfunc::max {*}$means]
-  set earliest [tcl::mathfunc::min {*}$means]
-  puts [format "Branch means %.1f to %.1f ps after %d delay stages, %d buffers" $earliest $latest $stages $inserted]
-  if {$stages == 0} { set target $latest }
-  if {$target - $earliest <= $balance_tolerance} break
-  if {[incr stages] > $max_delay_stages} { error "branch balance needs more than $max_delay_stages delay stages" }
-  foreach branch $branches mean $means {
-    if {$target - $mean > $balance_tolerance} {
-      delay_pins [lindex $branch 0]
-      incr inserted
-    }
-  }
-}
-
-# Delay every register that is still early on its own
-# Registers beside the buffer of a long leaf net stay early once the branch is balanced.
-set early {}
-foreach branch $branches {
-  foreach pin [lindex $branch 1] {
-    if {$target - [get_property $pin arrival_max_rise] > $balance_tolerance} { lappend early [sta::sta_to_db_pin $pin] }
-  }
-}
-set stages 0
-while {[llength $early]} {
-  puts [format "Registers more than %d ps early: %d after %d delay stages" $balance_tolerance [llength $early] $stages]
-  if {[incr stages] > $max_delay_stages} { error "register balance needs more than $max_delay_stages delay stages" }
-  foreach iterm $early { delay_pins [list $iterm] }
-  estimate_parasitics -placement
-  set early [lmap iterm $early {
-    if {$target - [get_property [instance_pin $iterm] arrival_max_rise] > $balance_tolerance} { set iterm } else continue
-  }]
-}
+set branches [clock_branches $clock_net]
+puts "Branches of the core clock tree: [llength $branches]"
+estimate_parasitics -placement
+set target [tcl::mathfunc::max {*}[lmap branch $branches {mean_arrival [lindex $branch 1]}]]
+balance_branches $branches $target $balance_tolerance $max_delay_stages
+balance_registers $branches $target $balance_tolerance $max_delay_stages
 
 # Find the register tree's root beside the trunk
 set register_root ""
@@ -411,21 +287,11 @@ puts [format "Balance after legalizing: registers %.1f ps, engines %.1f ps, AXI4
 # Setup repair otherwise swaps clock buffers to a faster flavour on the paths that it works on,
 # which moves single branches by up to 120 ps. The clock gates stay free, because hold repair
 # stops on a net whose only loads it may not touch (RSZ-3009).
-set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm s_axil_aclk] getNet]]
 set clock_cells 0
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      lappend pending [[$inst findITerm GCLK] getNet]
-    } elseif {[string match BUF* $master] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      incr clock_cells
-      lappend pending [[$inst findITerm Y] getNet]
-    }
+foreach inst [clock_tree_buffers] {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr clock_cells
   }
 }
 puts "Clock buffers kept from repair: $clock_cells"

@@ -54,9 +54,16 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental
 
-# Repair hold first, since its buffers cost setup, then setup
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
+# The engine repairs hold first, since its buffers cost setup, then setup. At the top, buffering
+# for setup stops on RSZ-0074 (the global route rebuilt from the wires of u_token_out0.head_load
+# reaches one of its two pins), so the top sizes and swaps Vt for setup, then repairs hold.
+if {$level eq "lzm_top"} {
+  repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
+} else {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
+}
 
 # Legalize only the new and resized cells: every other cell is locked, then placed again
 set changed {}

@@ -4,7 +4,7 @@ CORNERS := SS TT FF
 PYTHON_EXE ?= python3
 HANDOFF_VIEWS := final.gds final.lef $(foreach corner,$(CORNERS),final_$(corner).lib) final.v final.spef
 
-.PHONY: lzm_top-cts lzm_top-global_route lzm_top-route lzm_engine-eco handoff $(foreach level,$(LEVELS),$(level)-final $(level)-gds $(level)-views)
+.PHONY: lzm_top-cts lzm_top-global_route lzm_top-route $(foreach level,$(LEVELS),$(level)-eco) handoff $(foreach level,$(LEVELS),$(level)-final $(level)-gds $(level)-views)
 
 lzm_top-cts: build/lzm_top/cts.odb
 lzm_top-global_route: build/lzm_top/global_route.odb
@@ -30,8 +30,8 @@ build/lzm_top/route.guide: build/lzm_top/global_route.odb build/lzm_top/signal.g
 build/lzm_top/route.odb: build/lzm_top/global_route.odb build/lzm_top/route.guide flow/route.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc
 	$(call run_step,lzm_top,route,LEVEL=lzm_top $(OPENROAD) flow/route.tcl)
 
-# Timing ECO on the routed engine: repair on extracted parasitics, route the changed nets again
-lzm_engine-eco: build/lzm_engine/eco.odb
+# Timing ECO on each routed level: repair on extracted parasitics, route the changed nets again
+$(foreach level,$(LEVELS),$(eval $(level)-eco: build/$(level)/eco.odb))
 
 build/%/route.spef: build/%/route.odb flow/extract.tcl $(COMMON)
 	$(call run_step,$*,extract_route,LEVEL=$* STAGE=route $(OPENROAD) flow/extract.tcl)
@@ -40,10 +40,10 @@ build/%/eco.odb: build/%/route.odb build/%/route.spef flow/eco.tcl $(RULES) $(CO
 	$(call run_step,$*,eco,LEVEL=$* $(OPENROAD) flow/eco.tcl)
 	@grep -E "^(ECO cells|before|after) " build/$*/logs/eco.log
 
-# Final database, DEF, netlist, parasitics and the list of layouts to merge, from the engine's
-# ECO database and the top's routed one
+# Final database, DEF, netlist, parasitics and the list of layouts to merge, from each level's
+# ECO database
 FINAL_SOURCE_lzm_engine := eco
-FINAL_SOURCE_lzm_top := route
+FINAL_SOURCE_lzm_top := eco
 define final_rule
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef $(foreach corner,$(CORNERS),build/$(1)/final_$(corner).spef) build/$(1)/final.stream &: build/$(1)/$(FINAL_SOURCE_$(1)).odb flow/final.tcl $$(COMMON)
 	$$(call run_step,$(1),final,LEVEL=$(1) SOURCE_STAGE=$(FINAL_SOURCE_$(1)) $$(OPENROAD) flow/final.tcl)

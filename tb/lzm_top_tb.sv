@@ -1006,6 +1006,51 @@ module lzm_top_tb;
     if (read_data !== scratch)
       fail($sformatf("SCRATCH reads 0x%08x after ordered writes, expected 0x%08x", read_data, scratch));
     $display("handshake orders and held responses checked");
+
+    // Withdraw AWVALID in the ready cycle with the data still offered
+    begin
+      int writes = aw_fires;
+      int acknowledgements = b_fires;
+      axil_step();
+      s_axil_awaddr = 12'h010;
+      s_axil_wdata = 32'hFEEDC0DE;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+      s_axil_bready = 1'b1;
+      axil_cycles(2);
+      s_axil_awvalid = 1'b1;
+      axil_step();
+      if (!s_axil_awready)
+        fail("AWREADY low after an edge with AWVALID and WVALID high");
+      s_axil_awvalid = 1'b0;
+      axil_cycles(4);
+      if (s_axil_wready)
+        fail("WREADY high with the write address withdrawn");
+      s_axil_wvalid = 1'b0;
+      if (aw_fires != writes || b_fires != acknowledgements || s_axil_bvalid)
+        fail("a write answered after its AWVALID fell in the ready cycle");
+
+      // Then WVALID, with the address still offered
+      s_axil_wdata = 32'hBADC0FFE;
+      s_axil_awvalid = 1'b1;
+      axil_cycles(2);
+      s_axil_wvalid = 1'b1;
+      axil_step();
+      if (!s_axil_wready)
+        fail("WREADY low after an edge with AWVALID and WVALID high");
+      s_axil_wvalid = 1'b0;
+      axil_cycles(4);
+      if (s_axil_awready)
+        fail("AWREADY high with the write data withdrawn");
+      s_axil_awvalid = 1'b0;
+      if (aw_fires != writes || b_fires != acknowledgements || s_axil_bvalid)
+        fail("a write answered after its WVALID fell in the ready cycle");
+    end
+    expect_register(12'h010, scratch, "SCRATCH after withdrawn writes");
+    axil_write(12'h010, 32'h7E57AB1E, 4'hF);
+    scratch = 32'h7E57AB1E;
+    expect_register(12'h010, scratch, "SCRATCH written after withdrawn writes");
+    $display("writes withdrawn in the ready cycle checked");
   endtask
 
   // Clear the counters in mid-traffic and read them while they count

@@ -16,10 +16,12 @@ token pins, and the AXI4-Lite registers and scan pins on the west edge. The rout
 
 ## Targets and results
 
-The RTL, model, bench and CI figures come from commit `81c4ca0` and its CI run on a clean checkout (the RTL has
-not changed since commit `ca2eef5`). The routed figures come from the build of record in the records Engine routed
-and Top routed, made with the flow scripts of commit `c9952bd`, from the project's own checks of commit `d9f7791`, and
-from the whole `signoff` runs on those databases.
+The RTL, model, bench and CI figures come from commit `0711654` and its CI run on a clean checkout (the RTL has
+not changed since commit `ca2eef5`). The engine's routed figures come from its build of record (record Engine
+routed, flow scripts of commit `c9952bd`) and its whole `signoff` run. The top's routed figures come from its second
+build (record Top grid and timing ECO, flow scripts of commit `0711654`), the project's own checks on it and a
+`signoff` run of every check on it, with DRC in a run of its own; the first routed top and its whole `signoff` run
+are in the record Top routed.
 Paths that touch the register files rest on their typical-only view, and the top reads the engines through
 their timing views, so those figures are estimates.
 
@@ -29,10 +31,10 @@ their timing views, so those figures are estimates.
 | Engine latency (bench) | at most 13 cycles | 9 | engine bench `workload` |
 | Top throughput (bench, at the token ports) | at least 32 bytes per cycle | 32.0 | top bench `workload` |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | CI, `signoff --only mutants` |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI, `signoff --only mutants` |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is shown equivalent in the plan) | CI, `signoff --only mutants` |
 | Line and branch coverage | 90% (from RTL freeze) | 100% at both levels | CI, `signoff --only coverage` |
 | Engine cells | about 28,000 (ceiling 56,000) | 27,608 synthesised; 35,231 routed without taps and fill (3,863 taps) | Engine routed |
-| Top cells of its own | about 15,000 (ceiling 30,000) | 14,577 synthesised; 28,521 routed without taps and fill (9,964 taps) | Top routed |
+| Top cells of its own | about 15,000 (ceiling 30,000) | 14,577 synthesised; 30,199 routed without taps and fill (9,964 taps) | Top grid and timing ECO |
 | Engine setup, routed, SS | 0 ps | +7.4 ps after the ECO | `signoff` whole on the engine |
 | Engine hold, routed, FF | 0 ps | +6.8 ps after the ECO | `signoff` whole on the engine |
 | Engine utilization, routed | 46% | 49.2% (within the 4-point tolerance) | `scripts/check_utilization.tcl` |
@@ -42,35 +44,44 @@ their timing views, so those figures are estimates.
 | Engine IR drop | at most 0.5% | 1.75% VDD, 1.84% VSS | `signoff` whole on the engine |
 | Engine DRC, LVS, routing | clean | pass (LVS traces metal and vias, since the kit has no deck) | `signoff` whole on the engine |
 | Manufacturability rules (a) / (b) / (c), engine | 0 / 0 / 0 | 914 / 0 / 0 | `scripts/check_rules.tcl` on the routed engine |
-| SLVT share | at most 25% of cells | 6.8% engine, 4.3% top (routed) | `scripts/check_vt_mix.tcl` |
-| Top setup, routed, SS (engines from their views) | 0 ps | -69.1 ps, TNS -181.2 ps | `flow/final.tcl` on the extracted top |
-| Flat setup / hold across the hierarchy | 0 ps | -38.2 ps at SS / -101.5 ps at FF | `scripts/check_flat_timing.tcl` |
-| Clock skew across the hierarchy | at most 100 ps | up to 451.5 ps (`clk`, SS) | `scripts/check_flat_timing.tcl` |
-| Manufacturability rules (a) / (b) / (c), top | 0 / 0 / 0 | 103 / 0 / 0 | `scripts/check_rules.tcl` on the routed top |
-| Scan shift through every chain | all chains | 23 of 24 (top chain 17 shifts 901 of 903) | `scripts/check_scan_shift.sh` on both routed levels |
-| Top setup / hold, routed (`signoff` slack) | 0 ps | -19.3 ps at SS (2 endpoints) / -101.5 ps at FF (673 endpoints) | `signoff` whole on the top |
-| Top DRC, LVS, routing | clean | DRC 42 markers (V7.M7.EN.1); LVS and routing pass | `signoff` whole on the top |
+| SLVT share | at most 25% of cells | 6.8% engine, 4.0% top (routed) | `scripts/check_vt_mix.tcl` |
+| Top setup / hold after the ECO, extracted (engines from their views) | 0 ps | -41.6 ps at SS / -68.2 ps at FF | `flow/eco.tcl` on the routed top |
+| Flat setup / hold across the hierarchy | 0 ps | -53.9 ps at SS / -54.3 ps at FF | `scripts/check_flat_timing.tcl` |
+| Clock skew across the hierarchy | at most 100 ps | up to 458.2 ps (`clk`, SS) | `scripts/check_flat_timing.tcl` |
+| Manufacturability rules (a) / (b) / (c), top | 0 / 0 / 0 | 116 / 0 / 0 | `scripts/check_rules.tcl` on the routed top |
+| Scan shift through every chain | all chains | 24 of 24 | `scripts/check_scan_shift.sh` on both routed levels |
+| Top setup / hold, routed (`signoff` slack) | 0 ps | -47.9 ps at SS (5 endpoints) / -65.7 ps at FF (3 endpoints); first build -19.3 / -101.5 ps (673 endpoints) | `signoff` on the top's second build |
+| Top DRC, LVS, routing | clean | LVS pass; first build DRC 42 markers (V7.M7.EN.1), routing pass | `signoff` on both top builds |
 | Top IR drop | at most 2.5% | 28.7% VDD, 18.9% VSS | `signoff` whole on the top |
-| Top clock-pin slew at TT / port skew | at most 60 ps / 45.5 ps | 77.9 ps at 25 pins / 72.7 ps at SS | `signoff` whole on the top |
+| Top clock-pin slew at TT / port skew | at most 60 ps / 45.5 ps | pass / 103.1 ps at SS (first build 77.9 ps at 25 pins / 72.7 ps) | `signoff` on the top's second build |
+| Top slew, capacitance, fanout | at most 0.32 ns slew | 0.418 ns at one leaf buffer input | `signoff` on the top's second build |
 | Top outline | about 5:1 (4.7 to 5.3) | 810.0 x 167.9 um, 4.82:1 | Top first placement |
 | Channels between engines | at most 12 um | 10.4 um | Top first placement |
 
 ## Status
 
 The design is at full size and is **not signed off**. Both levels are routed to GDS with no router marker.
-`signoff` has run whole on both levels (both modes, every corner; figures in `runs/signoff.csv`).
+`signoff` has run whole on both levels (both modes, every corner; figures in `runs/signoff.csv`), and every check
+again on the top's second build.
 
 - Engine: SIGNOFF OPEN after its timing ECO. Setup and hold are met (+7.4 ps at SS, +6.8 ps at FF); open are
   clock-pin slew (80.9 ps against 60 at 15 pins), slew on the scan enable tree (0.357 ns against 0.32) and IR
-  drop (1.75% and 1.84% against 0.5%).
-- Top: SIGNOFF FAIL, 22 checks passed. Failed: DRC (42 markers of V7.M7.EN.1 where the M7 straps end at the
-  core's top edge). Open: slack (setup -19.3 ps, hold -101.5 ps), clocks (port skew 72.7 ps against 45.5,
-  clock-pin slew 77.9 ps against 60), IR drop (28.7% VDD, 18.9% VSS against 2.5%), equivalence and RTL on the
-  engines' rewired scan inputs, and levels, since the engine's own run is OPEN (record Top routed).
+  drop (1.75% and 1.84% against 0.5%). Studies on its routed database put its drop at 0.66% with M5 straps
+  every 2.7 um and M6 straps every 5.4 um, which also routed globally without overflow (record Top grid and
+  timing ECO); that grid is the engine's next build.
+- Top, second build (record Top grid and timing ECO): the new grid, leaf buffers behind clock gates and on
+  `axil_clk`, and the timing ECO (1,359 hold buffers). Passed: clock-pin slew, scan shift through all 24
+  chains, and the checks that passed before. Failed: electrical (0.418 ns of slew against 0.32 at one far leaf
+  buffer's input). Open: slack (setup -47.9 ps at SS on the skid clock gate enable from `tok0_ready`, 5
+  endpoints; hold -65.7 ps at FF from `tok0_ready`, 3 endpoints), port skew (103.1 ps against 45.5), IR
+  drop, equivalence and RTL on the engines' rewired scan inputs, and levels. DRC runs apart.
+- Top, first build: SIGNOFF FAIL, 22 checks passed; DRC failed on 42 markers of V7.M7.EN.1 where the M7
+  straps end under an M8 strap at the core's top edge, which the second build's grid avoids; its hold was
+  -101.5 ps at FF (record Top routed).
 - The top's clock tree is the main open item: it is balanced on placement estimates, and its routed leaf nets
-  over the engines leave clocks up to 180 ps apart, so flat timing misses hold by 101.5 ps at FF and skew
-  reaches 451.5 ps, and one scan chain of 24 races through two links in the shift simulation. The timing ECO
-  stage (`flow/eco.tcl`) closed the engine but stopped at the top (RSZ-0074 after 5 hold buffers).
+  over the engines leave clocks up to 180 ps apart (flat skew up to 458.2 ps). A second balance on the global
+  routes did not converge, since routing a long leaf net again moved its delay by 100 to 300 ps. The clock
+  gates of the token skid buffers are clocked about 270 ps before their registers, which is the setup miss.
 - Where `signoff` cannot serve the design: its equivalence and RTL checks compare the engines' scan inputs as
   macro inputs, and `[[inserted]]` takes ports only, so the 12 scan inputs of engines 1 to 3, which the top's
   chains now reach through top flops, stand as `tool:` rows in `signoff/pending`; the scan shift simulation

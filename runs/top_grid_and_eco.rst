@@ -279,3 +279,19 @@ north band: its parent net, ``clknet_4_3_0``, runs 511 um from the south
 band over engine 0 with no repeater, and with the dense M7 straps over the
 engines it now routes slower than on the first top, where the same
 structure passed.
+
+The drop analysis, routing, levels and goals reported last::
+
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 3.752 % (at most 2.5), 26.3 mV at u_engine0 (108, 98.124)
+            fail drop/VSS: 3.0333 % (at most 2.5), 21.2 mV at u_staging1.g_quarter[3].u_ram.u_macro (331.042, 23.664)
+    PASS  routing      6 of 6 items passed
+    OPEN  levels       0 of 1 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF FAIL lzm_top (not signed off): 21 passed; failed: electrical; open: equiv, rtl, ir, slack, clocks, levels; not applicable: antenna; not run: frozen, drc, rebuilt, faults, record
+
+The drop at the engines fell from 28.7% to 3.75%, as the study on the
+floorplan estimated (3.8%). On ground the worst point is now a staging
+register file (3.03%); the ground straps on M9 number 15 against 16 for
+power, since the last one does not fit the core at 16 um. The separate DRC
+run had not reported when this record was committed.

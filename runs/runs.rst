@@ -234,6 +234,6 @@ and (c) counts supply shapes only. A dash means the stage was not reached.
      - -2.2 / -2.2 after the tree; -34.3 / -54.8 after two rounds; -41.6 / -117.7 after the ECO; flat -53.9 / -179.8
      - -11.3 FF after the tree; -133.6 FF global; +11.2 SS / -68.2 FF after the ECO; flat -2.0 SS / -54.3 FF
      - 0 at 0.25
-     - 0 router markers; signoff drc in a run of its own
+     - 0 router markers; signoff drc 731 (M7.S.2 574, V7.M7.EN.1 126, M9.W.5 31)
      - 4,227 (30,199 cells, 9,964 taps), utilization 66.0% with the macros
      - 116 / 0 / 0

@@ -293,5 +293,19 @@ The drop analysis, routing, levels and goals reported last::
 The drop at the engines fell from 28.7% to 3.75%, as the study on the
 floorplan estimated (3.8%). On ground the worst point is now a staging
 register file (3.03%); the ground straps on M9 number 15 against 16 for
-power, since the last one does not fit the core at 16 um. The separate DRC
-run had not reported when this record was committed.
+power, since the last one does not fit the core at 16 um.
+
+The separate DRC run ended after 8,783 s on the same 276 of 1,377 windows
+as the first top's run, and the new grid fails it::
+
+    FAIL  drc          3 of 6 items passed, 8783 s
+            fail rule/M7.S.2: 574 of 'Min. vertical spacing between M7 : 40nm' at (305.87, 45.33) in lzm_top, ... ; stock blocks have none
+            fail rule/M9.W.5: 31 of 'Max. width of M9 : 2000nm' at (153.88, 83.67) in lzm_top, ... ; stock blocks have none
+            fail rule/V7.M7.EN.1: 126 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (257.36, 151.25) in lzm_top, ... ; stock blocks have none
+
+The deck limits M9 to 2 um, which the kit's LEF does not state, so each
+16 um strap must become several 2 um straps under its pad. The M7 straps
+over the engines end 32 nm short of the 2.56 um straps on the same track
+at the engines' bottom edge, under the 40 nm end spacing, and at their top
+edge their ends carry V7 vias to M8. The top edge markers of the first top
+are gone. These three are the grid's next changes.

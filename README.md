@@ -51,7 +51,7 @@ their timing views, so those figures are estimates.
 | Manufacturability rules (a) / (b) / (c), top | 0 / 0 / 0 | 116 / 0 / 0 | `scripts/check_rules.tcl` on the routed top |
 | Scan shift through every chain | all chains | 24 of 24 | `scripts/check_scan_shift.sh` on both routed levels |
 | Top setup / hold, routed (`signoff` slack) | 0 ps | -47.9 ps at SS (5 endpoints) / -65.7 ps at FF (3 endpoints); first build -19.3 / -101.5 ps (673 endpoints) | `signoff` on the top's second build |
-| Top DRC, LVS, routing | clean | LVS pass; first build DRC 42 markers (V7.M7.EN.1), routing pass | `signoff` on both top builds |
+| Top DRC, LVS, routing | clean | DRC 731 markers in 3 rules (M9.W.5, M7.S.2, V7.M7.EN.1; first build 42 of V7.M7.EN.1); LVS and routing pass | `signoff` on both top builds |
 | Top IR drop | at most 2.5% | 3.75% VDD, 3.03% VSS (first build 28.7%, 18.9%) | `signoff` on the top's second build |
 | Top clock-pin slew at TT / port skew | at most 60 ps / 45.5 ps | pass / 103.1 ps at SS (first build 77.9 ps at 25 pins / 72.7 ps) | `signoff` on the top's second build |
 | Top slew, capacitance, fanout | at most 0.32 ns slew | 0.418 ns at one leaf buffer input | `signoff` on the top's second build |
@@ -75,7 +75,9 @@ again on the top's second build.
   buffer's input). Open: slack (setup -47.9 ps at SS on the skid clock gate enable from `tok0_ready`, 5
   endpoints; hold -65.7 ps at FF from `tok0_ready`, 3 endpoints), port skew (103.1 ps against 45.5), IR
   drop (3.75% VDD, 3.03% VSS against 2.5%, from 28.7% and 18.9%), equivalence and RTL on the engines'
-  rewired scan inputs, and levels; verdict SIGNOFF FAIL on electrical. DRC runs apart.
+  rewired scan inputs, and levels; verdict SIGNOFF FAIL on electrical. DRC, run apart, fails on the new grid:
+  M9 straps over the deck's 2 um width limit (31 markers) and the ends of the M7 straps over the engines
+  (M7.S.2 574, V7.M7.EN.1 126).
 - Top, first build: SIGNOFF FAIL, 22 checks passed; DRC failed on 42 markers of V7.M7.EN.1 where the M7
   straps end under an M8 strap at the core's top edge, which the second build's grid avoids; its hold was
   -101.5 ps at FF (record Top routed).

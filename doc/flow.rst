@@ -151,7 +151,12 @@ tool's drop analysis outside the flow, record Top grid and timing ECO).
 The rest is the engines' own M6 straps. M8 is limited to 2 um by the kit.
 Each M8 strap is kept clear of the core's top and bottom edges, where the
 M7 straps end, since a V7 via on a strap end has no M7 enclosure beyond it
-(V7.M7.EN.1). The grid builder keeps wide-wire spacing
+(V7.M7.EN.1). This grid still breaks three rules of the sign-off deck: the
+16 um M9 straps exceed its 2 um width limit for M9 (M9.W.5), which the
+kit's LEF does not state, and the ends of the M7 straps over the engines
+stand 32 nm from the 2.56 um straps on the same tracks (M7.S.2) and carry
+V7 vias at the engines' top edge (record Top grid and timing ECO). The grid
+builder keeps wide-wire spacing
 from routing blockages, so the track reservations are made after the grid,
 and the rules script stops if any supply shape or via lies on a reserved
 track. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias one of

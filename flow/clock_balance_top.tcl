@@ -1,5 +1,18 @@
 # Top clock tree balancing
 
+# At the top the scan pipeline stages are plain flops, not scan flops, and are registers all the
+# same: the closure build's global routes had them up to 604 ps late at SS, against 472 ps for the
+# earliest register, since the far-leaf step and the balance skipped them. This replaces the
+# engine's test of the same name, which sees scan flops only.
+proc is_flop {master_name} {
+  return [expr {[string match SDFH* $master_name] || [string match DFFHQN* $master_name]}]
+}
+
+proc is_register {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[is_flop [$master getName]] || ([$master isBlock] && [$master getName] ne "lzm_engine")}]
+}
+
 # Delay the subtree below each of some clock pins until its latest branch meets the target, level
 # by level from the top, so that a delay shared by a subtree stands once above it
 proc balance_subtrees {pins target tolerance max_stages} {

@@ -300,7 +300,7 @@ while {[llength $pending]} {
       lappend pending [[$inst findITerm GCLK] getNet]
       continue
     }
-    if {![string match SDFH* $master] || $driver eq "NULL"} continue
+    if {![is_flop $master] || $driver eq "NULL"} continue
     lassign [$iterm getAvgXY] found x y
     lassign [$driver getAvgXY] found driver_x driver_y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach * $units} continue
@@ -338,7 +338,7 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} { set clocks_register 1 }
+    if {[is_flop $master]} { set clocks_register 1 }
     if {[string match BUF* $master]} { lappend pending [[$inst findITerm Y] getNet] }
   }
   set driver [$net getFirstOutput]

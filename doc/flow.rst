@@ -604,7 +604,19 @@ arc.
        engine's
    * - ``make handoff``
      - both levels' streams, LEF, timing views, netlists, parasitics and
-       SDC files in ``build/handoff/LEVEL/``, named after the level
+       SDC files in ``build/handoff/LEVEL/``, named after the level, and
+       ``build/handoff/MANIFEST`` (below)
+
+``scripts/handoff_manifest.py`` writes ``build/handoff/MANIFEST`` at the
+end of ``make handoff``. It is JSON and gives each file's size and sha256,
+the build file it was copied from, and the make step and script that wrote
+that file, with the commit (``git rev-parse HEAD``) and whether the checkout
+had changes against it (``clean`` and ``changed``). The script fails when a
+view is missing, when the folder holds a file that is no view, and when a
+copy differs from its build file. Its bad case,
+``tests/cases/checks/handoff_lib_missing.txt``, lists a hand-off folder
+without the top's FF view, and ``scripts/run_bad_cases.sh`` expects the
+failure that names that file.
 
 ``make ci-flow`` runs ``scripts/check_placed.tcl`` in each mode and fails
 when an endpoint is unconstrained, when a constraint matches no object (any

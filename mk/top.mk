@@ -72,11 +72,14 @@ build/%/final_$(1).lib: build/%/final.odb build/%/final.spef flow/views.tcl $$(C
 endef
 $(foreach corner,$(CORNERS),$(eval $(call views_rule,$(corner))))
 
-# Gather every level's stream, views, netlist, parasitics and constraints
-handoff: $(foreach level,$(LEVELS),$(foreach view,$(HANDOFF_VIEWS),build/$(level)/$(view)))
+# Gather every level's stream, views, netlist, parasitics and constraints, then list them with
+# their hashes, steps and commit in build/handoff/MANIFEST
+handoff: $(foreach level,$(LEVELS),$(foreach view,$(HANDOFF_VIEWS),build/$(level)/$(view))) scripts/handoff_manifest.py
+	@rm -rf build/handoff
 	@for level in $(LEVELS); do \
 	  mkdir -p build/handoff/$$level; \
 	  for view in $(HANDOFF_VIEWS); do cp build/$$level/$$view build/handoff/$$level/$${view/final/$$level}; done; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc build/handoff/$$level/; \
 	  echo "== $$level: $$(ls build/handoff/$$level | tr '\n' ' ')"; \
 	done
+	python3 scripts/handoff_manifest.py --handoff build/handoff --levels $(LEVELS)

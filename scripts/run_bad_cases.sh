@@ -19,6 +19,7 @@ padding_neighbour.tcl   check_rules      lzm_engine 1 padding:
 m7_reserved_wire.tcl    check_rules      lzm_top    1 reserved M7 tracks: 1 violations
 clock_on_m3.tcl         check_rules      lzm_top    - clock layers: 1 violations
 flat_timing_foreign.spef check_flat_timing lzm_top  - drivers have no parasitics
+handoff_lib_missing.txt handoff_manifest lzm_top    - missing in build/checks/cases/handoff: lzm_top/lzm_top_FF.lib
 "
 
 failures=()
@@ -33,6 +34,15 @@ while read -r file check level placed expected; do
   fi
   if [ $check = check_four_state ]; then
     scripts/check_four_state.sh $level --case $cases/$file > $log 2>&1
+  elif [ $check = handoff_manifest ]; then
+    # Stand in for the hand-off folder with an empty file for each view that the case lists
+    standin=$logs/handoff
+    rm -rf $standin
+    grep -v '^#' $cases/$file | while read -r view; do
+      mkdir -p $standin/$(dirname $view)
+      : > $standin/$view
+    done
+    python3 scripts/handoff_manifest.py --handoff $standin > $log 2>&1
   elif [ $check = check_flat_timing ]; then
     # Time the placed netlists with the case as every level's parasitics
     standin=build/signoffcfg/flat

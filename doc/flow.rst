@@ -602,6 +602,9 @@ arc.
    * - ``make lzm_top-final``, ``make lzm_top-gds`` (and the engine's)
      - a level's final views and its stream; the top's stream needs the
        engine's
+   * - ``make check-views-SS``, ``make check-views-FF``
+     - the top timed on the engine's timing view against the top timed
+       flat, path group by path group
    * - ``make handoff``
      - both levels' streams, LEF, timing views, netlists, parasitics and
        SDC files in ``build/handoff/LEVEL/``, named after the level, and
@@ -617,6 +620,30 @@ copy differs from its build file. Its bad case,
 ``tests/cases/checks/handoff_lib_missing.txt``, lists a hand-off folder
 without the top's FF view, and ``scripts/run_bad_cases.sh`` expects the
 failure that names that file.
+
+``scripts/compare_views.tcl`` times the top two ways at one corner (SS or
+FF) and compares them: with each engine as its timing view
+(``lzm_engine_CORNER.lib``) and with each engine as its final netlist,
+annotated from the engine's own parasitics (``read_spef -path``). Each way
+runs in a session of its own, started by the script, with its log and
+reports in ``build/checks/compare_views/``. It prints the worst setup and
+hold slack of every path group in both, and the largest difference. The
+groups are each clock, ``in2reg``, ``reg2out`` and ``in2out`` for the
+ports, and, in the flat timing only, ``inside_engines`` for the paths that
+start and end in one engine, which the timing view does not hold. It also
+gives the worst path through each kind of engine pin (``engine_in_data``,
+``engine_out_ready``, ``engine_rst_n`` and so on), where the view stands in
+for the engine's own paths. Note that the port budgets count from the mean
+clock arrival at the registers, which in the flat timing includes the
+engines' own registers, so the port groups move by the difference of the
+two means, which the script prints. The script
+fails when an input is missing, when a driver with loads has no
+parasitics, or when either session ends without its verdict.
+
+``make check-views-SS`` and ``check-views-FF`` run it on the final
+databases. ``make check-views-test`` runs it on the netlist of the top's
+clock tree stage without the top's parasitics, and ``make
+check-views-cases`` shows it failing on a missing netlist.
 
 ``make ci-flow`` runs ``scripts/check_placed.tcl`` in each mode and fails
 when an endpoint is unconstrained, when a constraint matches no object (any

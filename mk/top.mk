@@ -83,3 +83,30 @@ handoff: $(foreach level,$(LEVELS),$(foreach view,$(HANDOFF_VIEWS),build/$(level
 	  echo "== $$level: $$(ls build/handoff/$$level | tr '\n' ' ')"; \
 	done
 	python3 scripts/handoff_manifest.py --handoff build/handoff --levels $(LEVELS)
+
+# The top timed on the engine's timing view against the top timed flat, path group by path group,
+# one corner a session
+.PHONY: check-views check-views-SS check-views-FF check-views-test check-views-cases
+check-views: check-views-SS check-views-FF
+
+check-views-SS check-views-FF: check-views-%: lzm_engine-final lzm_top-final build/lzm_engine/lzm_engine_%.lib
+	CORNER=$* $(STA) scripts/compare_views.tcl
+
+# The same on the netlist of the top's clock tree stage without its parasitics, while no routed
+# top exists
+VIEWS_STANDIN := build/checks/compare_views/lzm_top_cts.v
+
+$(VIEWS_STANDIN): build/lzm_top/cts.odb
+	@mkdir -p $(@D)
+	$(OPENROAD) -threads 4 <(printf '%s\n' 'read_db $<' 'write_verilog $@') > $(@D)/lzm_top_cts.log 2>&1
+
+check-views-test: $(VIEWS_STANDIN) lzm_engine-final $(ENGINE_VIEWS)
+	TEST=1 CORNER=SS TOP_NETLIST=$(VIEWS_STANDIN) $(STA) scripts/compare_views.tcl
+	TEST=1 CORNER=FF TOP_NETLIST=$(VIEWS_STANDIN) $(STA) scripts/compare_views.tcl
+
+# A missing input must fail the comparison, not leave a view untimed
+check-views-cases:
+	@mkdir -p build/checks/compare_views
+	! CORNER=SS TOP_NETLIST=build/checks/compare_views/lzm_top_missing.v $(STA) scripts/compare_views.tcl \
+	  > build/checks/compare_views/input_missing.log 2>&1
+	tail -1 build/checks/compare_views/input_missing.log | grep "FAIL compare_views: no input build/checks/compare_views/lzm_top_missing.v"

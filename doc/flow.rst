@@ -219,36 +219,86 @@ gives the power that sign-off will use.
 Manufacturability rules
 -----------------------
 
-``flow/rules.tcl`` applies the three rules at the end of each floorplan and
-again at each later stage. Every value comes from the kit's technology and
-cell views, and each only tightens them.
+The three manufacturability rules are the product's yield rules, and
+``flow/rules.tcl`` is the rule script of the hand-over. It runs at the end
+of each floorplan and again at each later stage. Every value it sets is
+read from the installed kit: layer widths and spacings from the technology
+LEF in the database, cell pins from the masters of the kit's libraries, and
+the M7 track grid from the platform's ``make_tracks.tcl``. Each rule only
+adds a constraint to what the kit allows, so no kit rule is widened or
+dropped.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
-     - Implementation
-   * - Clock nets on M6 and M7 at the top, M5 and M6 in the engine
-     - A ``clock_trunk`` rule of double spacing at the kit's width on those
-       layers (the kit's width tables allow nothing between one and five
-       times the minimum width on M4 to M7, and a wider wire that narrows to
-       a pin breaks the rectangles-only rule, which the first engine route
-       showed as 2,850 markers on M5);
-       ``set_routing_layers -clock`` to the level's pair; the rule assigned
-       to every clock net that clocks no register (engine) and to every net
-       that reaches a partition clock pin (top)
-   * - One site of padding on cells with six or more signal pins
-     - The masters are found by counting signal and clock pins in the
-       libraries (150 masters over the three flavours)
-   * - Every fourth M7 track reserved
-     - A routing blockage one wire wide on every fourth M7 track of the
-       track grid over the whole top outline (3,164 tracks)
+     - Read from the kit
+     - Set as
+     - Why it only tightens
+   * - (a) Clock nets on M6 and M7 at the top (``clk`` to each engine
+       clock pin) and on M5 and M6 in the engine (every clock net that
+       clocks no register or macro)
+     - Each routing layer's minimum width and spacing
+     - Non-default rule ``clock_trunk`` at the minimum width on every layer
+       and twice the spacing on the level's two clock layers (engine M5
+       0.048 um and M6 0.064 um, top M6 and M7 0.064 um), assigned to those
+       nets, and ``set_routing_layers -clock`` to the pair
+     - The spacing is never below the kit's and the clock layers lie within
+       the signal layers (M2 to M6, M2 to M7)
+   * - (b) One site of padding on each side of every cell with six or more
+       signal pins
+     - The signal and clock pins of each master (150 masters over the
+       three flavours) and the row site (0.054 um)
+     - ``set_placement_padding -left 1 -right 1`` on those masters
+     - Padding only adds space between cells
+   * - (c) Every fourth M7 track over the whole outline free for chip
+       routing
+     - The M7 track grid (offset 0.016 um, pitch 0.064 um) and the M7 width
+       (0.032 um)
+     - A routing blockage one wire wide over the die height on every fourth
+       track from the first, ``x = 0.016 + 0.256 k`` um (3,299 of the
+       top's 13,196 tracks), while the engine routes nothing on M7
+     - Blockages only remove tracks
+
+The width stays at the kit's minimum, because the kit's width tables allow
+nothing between one and five times the minimum on M4 to M7, and a wider
+clock wire that narrows to a pin breaks the rectangles-only rule. The first
+engine route with doubled widths showed 2,850 such markers on M5. The rule
+script also stops when a supply shape or via covers a reserved track, since
+the power grid is built before the blockages.
 
 The router's layer range for clock nets covers only nets that clock no
 register. Because the engine's timing view marks its clock pin as a
 register clock, the top's nets into the partition clock pins are routed
 in a step of their own at the routing stage (section Top clock tree and
 routing).
+
+Checking the rules
+~~~~~~~~~~~~~~~~~~
+
+``scripts/check_rules.tcl`` checks a database without using the rule
+script. It traces the clock network from the ``clk`` port for rule (a) and
+counts every wire segment of a trunk net off the clock layers, apart from
+pin access inside a connected cell or pin. It measures the gap on each side
+of every cell with six or more signal pins, macros included, for rule (b).
+For rule (c) it takes every M7 shape of wires, vias, supply nets, pins and
+cells and counts those on a reserved track. In the engine every M7 shape
+counts, because the top's tracks cross an engine at an offset that depends
+on where it is placed. ``make check-rules-LEVEL STAGE=final`` runs it on a
+routed database, and ``make signoff`` runs it on both levels.
+
+Each run appends a line per rule to ``build/checks/rules.log`` with the
+time, level, database, rule and count, and marks runs on a placed database
+and on bad cases. The run records' table Manufacturability rule counts
+logs the counts per run, one row each. After a check whose result a run
+record reports, append its row with ``scripts/rules_row.py``, which takes
+the last logged run of the database that you name::
+
+    scripts/rules_row.py --record "Top closure build" --database build/lzm_top/final.odb
+
+The commit defaults to ``HEAD``, marked when the checkout has local
+changes. Give ``--commit`` when the database was built from an earlier
+commit. A run that left no line in this build's log gets its row by hand.
 
 Scan
 ----

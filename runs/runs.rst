@@ -8,6 +8,8 @@ parasitics. Area is standard-cell area with taps, macros excluded. The rule
 counts are those of ``scripts/check_rules.tcl`` for clock layers (a),
 padding (b) and reserved M7 tracks (c); before routing (a) cannot be checked
 and (c) counts supply shapes only. A dash means the stage was not reached.
+The table Manufacturability rule counts gives each check run with its
+database and commit.
 
 .. list-table::
    :header-rows: 1

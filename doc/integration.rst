@@ -1,72 +1,407 @@
 Integration notes
 =================
 
-These notes tell the chip team what the block needs at its boundary. The
-ports and their behaviour are specified in the interface specification;
-the floorplan, clocking and scan plan in the specification's sections
-Floorplan and Clocking. Figures marked as measured name the run that gave
-them.
+Fanworm-LZM is delivered as one hard block, ``lzm_top``, 844.56 x
+167.94 um, that holds four copies of the hardened engine ``lzm_engine``
+(198.72 x 105.84 um) in a row between a south band and a north band. The
+DMA block sits on the south edge, the entropy encoder on the north edge and
+the control fabric on the west edge. These notes give what you need to place
+and time the block in the chip. The ports and their behaviour are specified
+in the interface specification (Fanworm-LZM interface), and the floorplan,
+clocking and scan in the specification (sections Floorplan, Clocks, power
+and manufacturability, and Scan).
+
+The block is not signed off. The engine's figures come from its closure
+build (run record Engine closure build). The top's routed figures come from
+its second routed build (record Top grid and timing ECO), and its clock
+figures from its closure build, which stopped after global routing (record
+Top closure build). Every figure names its run. Figures on paths through
+the register files rest on their typical-only timing view and are
+estimates.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers, for each level, the GDS, the abstract LEF, one
-Liberty timing view a corner (SS, TT, FF; each written in a session with
-that corner alone and from an SDC without driving cells), the netlist
-without taps and fill, the SPEF of the kit's extraction rules, and the
-``func`` and ``shift`` SDC files. The engine's views are also the top's own
-inputs (``lzm_engine.lef``, ``lzm_engine_{SS,TT,FF}.lib``). Every timing
-figure that touches a register file rests on its typical-only view, and is
-an estimate.
-
-Clocks
-------
-
-``clk`` (909 ps) and ``s_axil_aclk`` (1818 ps) are related: the chip's
-clock controller divides ``clk`` by two for ``s_axil_aclk``, and the rising
-edges of ``s_axil_aclk`` must meet every other rising edge of ``clk`` at the
-block pins. Both pins enter on the south edge (``clk``) and the west edge
-(``s_axil_aclk``), each into a ``BUFx16f_ASAP7_75t_L`` beside its pin. The
-top's tree delays every register branch, the engines' clock pins and the
-``axil_clk`` tree to one latency, so the chip aligns the two pins with the
-insertion delays below and no skew of its own between them.
+``make handoff`` gathers the views of both levels in ``build/handoff/LEVEL/``,
+named after the level.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Insertion delay at SS
-     - Source
-   * - ``clk`` to the top's registers
-     - 878.0 ps (mean, placement estimate after the tree)
-     - record Top routed, build of record
-   * - ``clk`` to the engines' registers
-     - 892.0 ps (engine pin plus the engine's own insertion from its view)
-     - record Top routed, build of record
-   * - ``s_axil_aclk`` to the top's registers
-     - 871.0 ps (mean, placement estimate after the tree)
-     - record Top routed, build of record
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Stream of the routed level, the top's with the engine's merged in
+   * - ``LEVEL.lef``
+     - Abstract with pins and obstructions
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing view of one corner, each written in a session with that
+       corner alone and from an SDC without driving cells
+   * - ``LEVEL.v``
+     - Netlist without taps and fill
+   * - ``LEVEL.spef``
+     - Parasitics from the kit's extraction rules (one set for all corners)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the two modes
+   * - ``MANIFEST``
+     - Size and sha256 of every file, the make step and script that wrote
+       it, and the commit with any local changes
 
-The port budgets of the SDC count from the mean arrival of each clock at its
-registers (``at_mean_arrival``), so input and output delays hold against
-the clock as it reaches the block's registers.
+The top was built and is signed off with the engine's timing views in
+place of its netlist. ``make check-views-SS`` and ``make check-views-FF``
+time the routed top both ways, with the views and flat with the engine's
+netlist and parasitics, and print the worst slack of each path group and of
+the paths through each kind of engine pin, so you can see how far the views
+can be trusted. The routed top does not exist yet. A test on the top's
+clock tree database built from commit ``368d51b``, without the top's
+parasitics, and on the engine's closure netlist, parasitics and views gave
+these differences (flat less the views, in ps, so a negative figure means
+that flat timing is worse than the views say):
 
-Resets and modes
-----------------
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` is synchronous to ``clk`` and ``s_axil_aresetn`` to
-``s_axil_aclk``, both active low; there is no asynchronous input. The two
-modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, every
-clock at 10 ns).
+   * - Paths
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - Into engine data inputs (``in_data``, ``in_valid`` and the rest)
+     - -46.4
+     - -2.9
+     - -28.7
+     - +7.1
+   * - Into ``out_ready``
+     - -43.1
+     - -2.3
+     - -31.4
+     - +1.8
+   * - Into ``rst_n``
+     - -44.5
+     - -3.3
+     - -31.0
+     - +6.8
+   * - From ``in_ready``
+     - +36.8
+     - -53.1
+     - +24.5
+     - -30.5
+   * - From ``out_data``, ``out_valid``, ``out_last``
+     - +36.7
+     - -52.5
+     - +24.2
+     - -33.7
+   * - Through ``stat_*`` and ``cfg_stat_clear``
+     - +3.4
+     - -55.0
+     - +24.8
+     - -30.0
+   * - Through the scan pins
+     - +59.7
+     - +21.4
+     - +43.8
+     - +20.0
+   * - Group ``clk``
+     - -22.6
+     - 0.0
+     - +18.8
+     - 0.0
+   * - Group ``axil_clk``
+     - +36.2
+     - 0.0
+     - +24.1
+     - 0.0
+
+Into the engine, the views are optimistic for setup, and out of it they are
+optimistic for hold, by up to 55 ps at SS and 34 ps at FF. Both fit a view
+that places the engine's internal clock about 40 to 55 ps later than flat
+timing finds it. Until the routed top has been compared, a top that meets
+timing on the views by less than these figures can still miss it flat. The
+port groups also move with the mean clock arrival that their budgets count
+from, which takes in the engines' registers in flat timing (310.6 ps with
+the views and 333.5 ps flat at SS, 180.5 and 200.5 ps at FF), so the scan
+rows, whose worst path runs from engine 0's chain to ``scan_out[3]``, hold
+that shift as well.
+
+Pins
+----
+
+Signal pins are 0.024 x 0.192 um, centred on a 0.048 um grid, with their
+long side across the edge. The floorplan script places them from the die
+size, so they move only if the outline does. Positions are pin centres,
+along the edge from the south-west corner.
+
+.. list-table:: ``lzm_top`` pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Position (um)
+     - Pins, in order along the edge
+   * - South
+     - M5
+     - x 342.54 to 502.00
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``,
+       ``s_axis_tdest[1:0]``, ``s_axis_tkeep[31:0]``,
+       ``s_axis_tdata[255:0]`` (bit 0 at 362.75, bit 255 at 502.00)
+   * - South
+     - M5
+     - x 502.76, 503.77
+     - ``rst_n``, ``clk``
+   * - North
+     - M5
+     - x 43.45 to 172.48
+     - ``tok0_ready``, ``tok0_valid``, ``tok0_last``, ``tok0_data[127:0]``
+   * - North
+     - M5
+     - x 252.54 to 381.56
+     - the same for ``tok1``
+   * - North
+     - M5
+     - x 461.63 to 590.65
+     - the same for ``tok2``
+   * - North
+     - M5
+     - x 670.72 to 799.74
+     - the same for ``tok3``
+   * - West
+     - M4
+     - y 24.35 to 51.66
+     - ``scan_en``, ``scan_in[19:0]`` (y 25.02 to 37.98),
+       ``scan_out[19:0]`` (y 38.70 to 51.66)
+   * - West
+     - M4
+     - y 54.44 to 153.56
+     - ``s_axil_aclk``, ``s_axil_awaddr[11:0]``, ``s_axil_awready``,
+       ``s_axil_awvalid``, ``s_axil_wdata[31:0]``, ``s_axil_wready``,
+       ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``, ``s_axil_bready``,
+       ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_araddr[11:0]``,
+       ``s_axil_aresetn`` (y 118.67), ``s_axil_arready``,
+       ``s_axil_arvalid``, ``s_axil_rdata[31:0]``, ``s_axil_rready``,
+       ``s_axil_rresp[1:0]``, ``s_axil_rvalid``
+   * - East
+     - none
+     - none
+     - none
+
+Each token group sits 30.5 um east of its engine's west edge, over the
+engine's own token pins. The engines stand at x 12.96, 222.048, 431.136
+and 640.224 um, y 45.36 um, all R0. Inside the top their pins are:
+
+.. list-table:: ``lzm_engine`` pins (from its abstract)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Position (um)
+     - Pins
+   * - South
+     - M5
+     - x 2.46 to 9.56
+     - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - South
+     - M5
+     - x 12.11 to 45.90
+     - ``stat_bytes``, ``stat_idle``, ``stat_init_done``, ``stat_matches``,
+       ``stat_streams``, ``stat_unmatched``, ``stat_words``,
+       ``cfg_stat_clear``
+   * - South
+     - M5
+     - x 48.49 to 149.53, with a gap from 97.4 to 101.4
+     - ``in_data[63:0]``, then ``in_ahead[39:0]``
+   * - South
+     - M6
+     - x 99.07 to 99.65, y 0.128 to 0.160
+     - ``clk``
+   * - South
+     - M5
+     - x 152.51 to 159.52
+     - ``rst_n``, ``in_valid``, ``in_ready``, ``in_count[3:0]``, ``in_last``
+   * - North
+     - M5
+     - x 30.49 to 159.52
+     - ``out_ready``, ``out_valid``, ``out_last``, ``out_data[127:0]``
+   * - Inside
+     - M6
+     - y 2.29 to 100.16, every 5.4 um per net
+     - ``VDD`` and ``VSS``, 20 straps each, 0.288 um wide, x 1.08 to 197.64
+
+The engine's abstract blocks M1 to M6 over its whole outline, so nothing of
+the top crosses an engine below M7.
+
+Clocks
+------
+
+``clk`` (909 ps) and ``s_axil_aclk`` (1818 ps) are one clock family. The
+chip's clock controller divides ``clk`` by two for ``s_axil_aclk``, and each
+rising edge of ``s_axil_aclk`` must meet every other rising edge of ``clk``
+at the block pins. Both enter a ``BUFx16f_ASAP7_75t_L`` beside their pin.
+The top's tree delays its register branches, the engines' clock pins and
+the ``axil_clk`` tree to one latency, so you align the two pins with no skew
+of your own between them and take the insertion delay below into your clock
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin, to
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Run
+   * - Engine ``clk``, registers (clock-tree path of the timing views)
+     - 214.1 to 288.9
+     - 163.0 to 226.7
+     - 133.3 to 190.7
+     - Engine closure build
+   * - Engine ``clk``, registers (``signoff`` mean clock arrival)
+     - 298
+     - 216
+     - 169
+     - Engine closure build, ``signoff`` clocks
+   * - Top ``clk``, top registers, placement estimate after the tree
+     - 532.6 to 590.2 (mean 559.1)
+     - not measured
+     - not measured
+     - Top closure build
+   * - Top ``clk``, top registers, global routes
+     - 472.0 to 604.3
+     - not measured
+     - not measured
+     - Top closure build
+   * - Top ``clk``, engine pins plus the engine's insertion (257.6 ps at SS)
+     - 557.1 to 570.9
+     - not measured
+     - not measured
+     - Top closure build
+   * - Top ``s_axil_aclk``, ``axil_clk`` registers
+     - 566.4 to 584.1 (mean 575.4)
+     - not measured
+     - not measured
+     - Top closure build
+   * - Top ``clk``, top registers, placement estimate, stand-in engine views
+     - 566.6 to 593.8
+     - not measured
+     - 357.2 to 383.3
+     - Top designed clock tree, trial 3
+
+The top has not yet been routed with this tree, so its figures at TT and FF
+and on extracted parasitics are still to come. The latest registers on the
+closure build's global routes were the scan pipeline stages, which the
+tree now counts among its registers.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of its clock at the block's
+registers (``at_mean_arrival``), not from the clock pin. Time your
+neighbours against ``clk`` as it reaches the block's registers, which is
+the pin time plus the insertion above. Uncertainty is 25 ps for setup and
+8 ps for hold, each input is driven by ``BUFx2_ASAP7_75t_R`` and each output
+drives 10 fF. Every input has a minimum delay of 0, so you must hold each
+input at least until the clock edge reaches the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Ports
+     - Clock
+     - Budget
+     - What the neighbour must meet
+   * - DMA block
+     - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tkeep``,
+       ``s_axis_tlast``, ``s_axis_tdest``
+     - ``clk``
+     - 360 ps input delay
+     - Launch from a ``clk`` register and reach the pin within 360 ps. The
+       block registers the beat in its input skid buffer at the pins.
+   * - DMA block
+     - ``s_axis_tready``
+     - ``clk``
+     - 410 ps output delay
+     - Take ``s_axis_tready`` into a register within 410 ps of wire and
+       setup. It comes from a register, so it cannot depend on the same
+       cycle's ``s_axis_tvalid``.
+   * - Entropy encoder
+     - ``tokK_valid``, ``tokK_data``, ``tokK_last``
+     - ``clk``
+     - 410 ps output delay
+     - Capture in a ``clk`` register within 410 ps of wire and setup. Each
+       output comes from a token skid register under the pins.
+   * - Entropy encoder
+     - ``tokK_ready``
+     - ``clk``
+     - 455 ps input delay
+     - Deliver ``tokK_ready`` within 455 ps. It may be combinational in the
+       encoder within that time. Inside the block it loads the skid
+       registers' enables of about 190 flops.
+   * - Control fabric
+     - ``s_axil_*`` inputs, ``s_axil_aresetn``
+     - ``axil_clk``
+     - 1.0 ns input delay
+     - Reach the pin within 1.0 ns of the 1818 ps cycle, across the die.
+   * - Control fabric
+     - ``s_axil_*`` outputs
+     - ``axil_clk``
+     - 1.0 ns output delay
+     - Capture within 1.0 ns. Every output comes from a register.
+   * - Chip reset and test
+     - ``rst_n``, ``scan_en`` and ``scan_in[18:0]`` in, ``scan_out[18:0]``
+       out
+     - ``clk``
+     - 360 ps input, 410 ps output delay
+     - As for the DMA block
+   * - Chip test
+     - ``scan_in[19]`` in, ``scan_out[19]`` out
+     - ``axil_clk``
+     - 360 ps input, 410 ps output delay
+     - As for the DMA block, on ``axil_clk``
+
+In ``shift`` both clocks run at 10 ns and every port has 3.0 ns each way.
+``signoff`` also holds the registers on port paths within 45.5 ps (5% of
+909 ps) of the mean arrival, so that the budgets hold for every port.
+
+Resets
+------
+
+Both resets are active low and synchronous, and the block has no
+asynchronous input. Each is registered once at the pins and sampled at
+every edge of its clock, so a reset held low for one edge is enough. You
+can assert either alone at any time, and no order between them is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock and budget
+     - While low, and after
+   * - ``rst_n``
+     - ``clk``, 360 ps input delay
+     - Every beat, qword and token word in flight is dropped, and the
+       engines, staging buffers and statistics are cleared.
+       ``s_axis_tready`` and every ``tokK_valid`` are low from the cycle
+       after the first edge that samples ``rst_n`` low. After ``rst_n``
+       rises, ``s_axis_tready`` rises within two cycles, and each engine
+       clears its dictionary for 128 cycles before tokens appear. The
+       AXI4-Lite slave keeps serving, and STATUS shows the reset.
+   * - ``s_axil_aresetn``
+     - ``axil_clk``, 1.0 ns input delay
+     - The registers return to their reset values, a pending response is
+       dropped, and AWREADY, WREADY and ARREADY are low. Streams, tokens
+       and statistics are not disturbed.
+
+The top testbench applies each reset alone in mid-traffic, a core reset of
+one cycle, and a transfer in the first cycle after each reset ends.
 
 Scan
 ----
 
-Twenty chains, with ``scan_in[N]`` and ``scan_out[N]`` on the west edge.
-Chain ``4k + i`` runs through chain ``i`` of engine ``k``, with ``N_k``
-pipeline flops of the top before the engine and ``N_k`` after it. Chains 16
-to 18 hold the top's own ``clk`` flops and chain 19 its ``s_axil_aclk``
-flops, so each chain has one clock.
+The top has twenty chains, with ``scan_in[N]`` and ``scan_out[N]`` on the
+west edge. Chain ``4k + i`` runs through chain ``i`` of engine ``k``, with
+``N_k`` pipeline flops of the top before the engine and ``N_k`` after it.
+Chains 16 to 18 hold the top's own ``clk`` flops and chain 19 its
+``s_axil_aclk`` flops, so each chain has one clock.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +431,9 @@ flops, so each chain has one clock.
      - 0
      - the top's own flops, cut into equal strips
 
-The pipeline flops have no scan enable, so they shift in every ``clk``
-cycle, also in the capture cycle. Shift as follows:
+The engine chains hold 1,209, 1,209, 1,209 and 1,210 flops (record Engine
+closure build). The pipeline flops have no scan enable, so they shift in
+every ``clk`` cycle, also in the capture cycle. Shift as follows:
 
 #. Hold ``scan_en`` high and clock ``clk`` and ``s_axil_aclk`` at up to
    100 MHz. A load of an engine chain of ``L`` flops takes ``L + N_k``
@@ -111,22 +447,128 @@ cycle, also in the capture cycle. Shift as follows:
 The kit's scan flop and the pipeline flop have only an inverted output, so
 a chain's output is its input inverted once per flop.
 ``scripts/check_scan_shift.sh`` gives each chain's length, pipeline flops
-and inversion on the placed or routed databases, since the engine chains'
-lengths follow the engine's stitching.
+and inversion on the placed or routed databases.
 
-Supplies
---------
+Supplies and IR drop
+--------------------
 
-``VDD`` and ``VSS`` are the top's M9 straps (1.6 um wide, 50 um pitch per
-rail), meant for a bump array of 50 um pitch per rail with 16 um pads; the
-static IR-drop check assumes that array (``signoff/lzm_top.bumps.toml``,
-written from the floorplan by ``scripts/write_bump_sources.tcl``). The
-engines' supply pins are their M6 straps, joined from the top's M7.
+The top's supply pins are its M9 straps, 2 um wide and running north to
+south over nearly the whole die. Four straps of a net, 4.1 um apart, lie under each
+bump pad column. The pad columns of a net are 50 um apart, centred 11.38 um
+(``VSS``) and 36.38 um (``VDD``) from the die's west edge, 17 columns each.
+The IR-drop check assumes a bump array of 50 um pitch per rail with 16 um
+pads at y 25, 75 and 125 um, 51 bumps per rail
+(``signoff/lzm_top.bumps.toml``, written from the floorplan by
+``scripts/write_bump_sources.tcl``). If your bump array differs, give the
+drop check your own sources. The engines' supply pins are their M6 straps
+(section Pins), which the top's M7 straps join over each engine.
 
-Routing at the boundary
------------------------
+The static drop limit of 3% per rail is shared between the levels, since
+their drops add: 0.5% for the engine and 2.5% for the top, at 1.8 mW per
+register file.
 
-The top uses M1 to M7, with every fourth M7 track over the whole outline
-left free for chip routing (routing blockages on tracks 4n); M8 and M9 carry
-power only. The engines use M1 to M6 and are closed to top signals on those
-layers.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - ``lzm_engine``
+     - 0.5%
+     - 0.56% (3.92 mV)
+     - 0.501% (3.51 mV)
+     - Engine closure build, ``signoff`` ir
+   * - ``lzm_top``, second routed build
+     - 2.5%
+     - 3.75% (26.3 mV)
+     - 3.03% (21.2 mV)
+     - Top grid and timing ECO, ``signoff`` ir
+   * - ``lzm_top``, present grid, floorplan study
+     - 2.5%
+     - 2.82% (19.7 mV from the loads)
+     - 2.73% (19.1 mV from the loads)
+     - Top grid rules and drop
+
+Power
+-----
+
+``signoff`` measures power at the typical corner only, from each level's
+testbench workload at 909 ps on the final netlist with extracted
+parasitics. No figure exists at SS or FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - TT (mW)
+     - Run
+   * - ``lzm_engine``, one copy
+     - 151.0, of which 126.3 in the register files
+     - Engine closure build, ``signoff`` power
+   * - ``lzm_top``, whole block with four engines at 150.5 mW each
+     - 744.6
+     - Top routed, ``signoff`` power
+
+Routing over the block
+----------------------
+
+The top routes signals on M2 to M7, and M8 and M9 carry only its power
+mesh. Every fourth M7 track over the whole outline is left for chip
+routing: the tracks at ``x = 0.016 + 0.256 k`` um (``k`` = 0 to 3,298), each
+blocked one wire wide (0.032 um) over the full height. The block has no
+wire, via, supply shape or pin on them. Over the engines the top's M7
+straps stand on the tracks beside them (``4n + 1`` and ``4n + 3``), so a
+chip wire on a reserved track must be of minimum width there.
+The rule check counts 0 shapes on the reserved tracks at both levels (rule
+(c) in the run records' table Manufacturability rule counts).
+
+Known limits
+------------
+
+Each of these stands open in ``signoff/pending`` with its figure, apart
+from the last two, which are limits of the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Top setup and hold
+     - setup -47.9 ps at SS from ``tok0_ready`` and hold -65.7 ps at FF.
+       The token and input skid buffers have since lost their clock gates.
+     - Top grid and timing ECO
+   * - Flat timing across the levels
+     - setup -53.9 ps at SS, hold -54.3 ps at FF, ``clk`` skew up to
+       458.2 ps against 100 ps
+     - Top grid and timing ECO
+   * - Port skew at the top
+     - 103.1 ps at SS against 45.5 ps
+     - Top grid and timing ECO
+   * - IR drop
+     - see Supplies and IR drop
+     -
+   * - Top DRC
+     - 731 markers (M9.W.5, M7.S.2, V7.M7.EN.1) on the second routed
+       build, and 0 beyond a stock block's on the present grid's floorplan
+     - Top grid and timing ECO, and Top grid rules and drop
+   * - Rule (a), clock nets off their layers
+     - engine 449 segments on M2 to M4, top 116
+     - Engine closure build, and Top grid and timing ECO
+   * - Top slew
+     - 0.418 ns at SS against 0.32 ns at one leaf buffer input in the north
+       band
+     - Top grid and timing ECO
+   * - Engine clock-pin slew
+     - 62.1 ps at TT against 60 ps at 6 of 4,837 pins
+     - Engine closure build
+   * - Engine timing views against flat timing
+     - optimistic by up to 46 ps for setup into the engine and 55 ps for
+       hold out of it at SS (section Hand-off views)
+     - test on the top's clock tree database
+   * - Register file timing
+     - typical view only, derated by 10%, so every path through a register
+       file is an estimate
+     -

@@ -124,6 +124,59 @@ foreach net [$block getNets] {
   incr split
 }
 puts "Clock nets split: $split"
+
+# Balance the top's clock again on the extracted parasitics
+# The tree stage balances on placement estimates of M5 wire, and the routed spine and risers on M6
+# and M7 come out faster by a different amount at each branch: the closure build's routed top had
+# its registers at 477.0 to 546.1 ps at SS, the token registers in the north band earliest, against
+# 548.5 to 574.9 ps at the tree stage, and the flat skew of clk was 101.4 ps. Early leaves get
+# delay stages up to the engines' register mean, and the repairs below then time the new clock.
+# The engine pins are left alone, since their nets are routed on the clock layers in a pass of
+# their own.
+if {$level eq "lzm_top"} {
+  source flow/clock_balance.tcl
+  source flow/clock_balance_top.tcl
+  set delay_buffer BUFx2_ASAP7_75t_L
+  set balance_tolerance 10
+  set balance_stages 4
+  set engine_insertion [engine_insertion]
+  set engine_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lzm_engine"} { lappend engine_pins [$inst findITerm clk] }
+  }
+  set branches [clock_branches [[$block findBTerm clk] getNet]]
+
+  # Free the tree's buffers for the insertion, which refuses a load on a cell kept from repair
+  set kept [lmap inst [clock_tree_buffers] {if {[$inst isDoNotTouch]} { set inst } else continue}]
+  foreach inst $kept { $inst setDoNotTouch 0 }
+  set target [expr {[mean_arrival [lmap pin $engine_pins {instance_pin $pin}]] + $engine_insertion}]
+  set delays 0
+  for {set stage 1} {$stage <= $balance_stages} {incr stage} {
+    set early 0
+    foreach branch $branches {
+      if {$target - [mean_arrival [lindex $branch 1]] > $balance_tolerance} {
+        delay_pins [lindex $branch 0]
+        incr early
+      }
+    }
+    puts [format "Clock balance stage %d: %d early branches delayed against %.1f ps" $stage $early $target]
+    if {$early == 0} break
+    incr delays $early
+    estimate_parasitics -placement
+    foreach corner {SS FF} { read_spef -corner $corner $build_dir/route.spef }
+  }
+  foreach inst $kept { $inst setDoNotTouch 1 }
+  foreach inst [$block getInsts] {
+    if {[string match clock_delay* [$inst getName]] && ![$inst isDoNotTouch]} { $inst setDoNotTouch 1 }
+  }
+  set means [lmap branch $branches {mean_arrival [lindex $branch 1]}]
+  puts [format "Clock balance: %d delay buffers, register branches %.1f to %.1f ps, engines %s ps" $delays \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+    [join [lmap pin $engine_pins {format %.1f [expr {[get_property [instance_pin $pin] arrival_max_rise] + $engine_insertion}]}] ", "]]
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+}
 global_connect
 estimate_parasitics -placement
 foreach corner {SS FF} { read_spef -corner $corner $build_dir/route.spef }

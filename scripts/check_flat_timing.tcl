@@ -157,24 +157,32 @@ run_check check_flat_timing {
   }
 
   # Measure skew of each clock across both levels
+  # Skew is the spread of the clock's late arrival over the clock pins of every register and
+  # register file that it reaches, in both levels. report_clock_skew is not used: it counts the
+  # clock gates' enable checks as skew, and its hold figure takes the CRPR off instead of crediting
+  # it (-154.4 ps at SS on a register's own feedback path, whose launch and capture share the
+  # whole tree).
   set skew_limit 100.0
-  foreach check {setup hold} {
-    sta::with_output_to_variable text [list report_clock_skew -$check -digits 1]
-    puts $text
-    foreach clock [lsort [lmap object [all_clocks] {sta::get_name $object}]] {
-      if {![regexp "Clock $clock\\n(.*?)(\\nClock |\$)" $text -> section]} {
-        error "report_clock_skew -$check gave no skew for $clock"
+  foreach clock [lsort [lmap object [all_clocks] {sta::get_name $object}]] {
+    set earliest ""
+    set latest ""
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "no arrival of $clock at [get_full_name $pin]"
       }
-      if {![regexp -line "^\\s*(-?\[0-9.\]+)\\s+$check skew" $section -> reported]
-          || ![regexp -line {^\s*(-?[0-9.]+)\s+clock uncertainty} $section -> uncertainty]} {
-        error "report_clock_skew -$check gave no skew for $clock"
-      }
-      # Take the uncertainty out of the reported figure, which holds latencies, CRPR and uncertainty.
-      set skew [expr {$reported - $uncertainty}]
-      lappend rows [list "$check skew $clock" [format %.1f $skew] ps]
-      if {abs($skew) > $skew_limit} {
-        lappend failures [format "%s skew of %s %.1f ps over %.0f ps at %s" $check $clock $skew $skew_limit $corner]
-      }
+      if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+      if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+      incr count
+    }
+    if {$count == 0} { error "$clock reaches no register" }
+    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    puts [format "%s at %d clock pins: %.1f ps at %s, %.1f ps at %s, skew %.1f ps" $clock $count \
+      [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1] $skew]
+    lappend rows [list "skew $clock" [format %.1f $skew] ps]
+    if {$skew > $skew_limit} {
+      lappend failures [format "skew of %s %.1f ps over %.0f ps at %s" $clock $skew $skew_limit $corner]
     }
   }
 

@@ -129,22 +129,29 @@ puts "Clock nets split: $split"
 # The tree stage balances on placement estimates of M5 wire, and the routed spine and risers on M6
 # and M7 come out faster by a different amount at each branch: the closure build's routed top had
 # its registers at 477.0 to 546.1 ps at SS, the token registers in the north band earliest, against
-# 548.5 to 574.9 ps at the tree stage, and the flat skew of clk was 101.4 ps. Early leaves get
-# delay stages up to the engines' register mean, and the repairs below then time the new clock.
+# 548.5 to 574.9 ps at the tree stage, and the flat skew of clk was 101.4 ps. Leaves more than
+# 20 ps early to the engines' register mean get delay stages, and the repairs below then time the
+# new clock. With 10 ps, 107 delay buffers left the detailed router 12 shorts on M2.
 # The engine pins are left alone, since their nets are routed on the clock layers in a pass of
 # their own.
 if {$level eq "lzm_top"} {
   source flow/clock_balance.tcl
   source flow/clock_balance_top.tcl
   set delay_buffer BUFx2_ASAP7_75t_L
-  set balance_tolerance 10
+  set balance_tolerance 20
   set balance_stages 4
   set engine_insertion [engine_insertion]
   set engine_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "lzm_engine"} { lappend engine_pins [$inst findITerm clk] }
   }
-  set branches [clock_branches [[$block findBTerm clk] getNet]]
+  # The register files stay as the tree left them: their write data holds against their clock, and
+  # a delay on it cost the closure build's ECO hold at FF (-12.2 ps at a staging register file).
+  set branches {}
+  foreach branch [clock_branches [[$block findBTerm clk] getNet]] {
+    set macros [lmap pin [lindex $branch 1] {expr {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] ? 1 : 0}}]
+    if {1 ni $macros} { lappend branches $branch }
+  }
 
   # Free the tree's buffers for the insertion, which refuses a load on a cell kept from repair
   set kept [lmap inst [clock_tree_buffers] {if {[$inst isDoNotTouch]} { set inst } else continue}]
@@ -288,6 +295,24 @@ while {[catch {tee -variable route_output [list detailed_route -output_drc $repo
   puts "Routing attempt $attempt stopped at $pin_name: routing [$net getName] again"
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr attempt
+}
+
+# Route again the nets of any marker that the router left
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set handle [open $reports/eco_drc.rpt]
+  set markers [read $handle]
+  close $handle
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+  if {![dict size $nets]} break
+  puts "Routing pass $pass: [dict size $nets] nets of the router's markers routed again"
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
 set_thread_count $threads
 

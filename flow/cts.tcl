@@ -80,6 +80,65 @@ foreach net [$block getNets] {
 }
 puts "Leaf buffers of the ungated tree: [llength $leaf_buffers]"
 
+# Find a site for a register file's clock buffer over the first pair of M5 supply straps beyond
+# the macro's halo on its pin side. The row ends beside the halo have no via stack of their own
+# where the strap pitch puts the nearest straps inside the halo, and the closure build's drop
+# peaked there (3.9 mV at TT) with the 40 uW buffer at the unfed end.
+proc supply_straps {net y} {
+  set found {}
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box yMin] <= $y && [$box yMax] >= $y} { lappend found [list [$box xMin] [$box xMax]] }
+    }
+  }
+  return $found
+}
+
+proc strap_site {buffer edge y west} {
+  set block [ord::get_db_block]
+  set probe [expr {$west ? $edge - 500 : $edge + 500}]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box xMin] <= $probe && [$box xMax] >= $probe && [$box yMin] <= $y && [$box yMax] > $y} { set row $candidate }
+  }
+  if {$row eq ""} { error "no row beside the halo edge at [microns $edge], [microns $y]" }
+  set row_box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set width [[$buffer getMaster] getWidth]
+  set strap_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+
+  # Pair each ground strap with the power strap beside it, nearest the macro first
+  set pairs {}
+  foreach ground [supply_straps VSS $strap_y] {
+    foreach power [supply_straps VDD $strap_y] {
+      set low [expr {min([lindex $ground 0], [lindex $power 0])}]
+      set high [expr {max([lindex $ground 1], [lindex $power 1])}]
+      if {$high - $low > $width || $low < [$row_box xMin] || $high > [$row_box xMax]} continue
+      lappend pairs [list [expr {abs(($low + $high) / 2 - $edge)}] $low $high]
+    }
+  }
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance low high
+    set x [expr {($low + $high - $width) / 2}]
+    set x [expr {[$row_box xMin] + round(double($x - [$row_box xMin]) / $site_width) * $site_width}]
+    if {$x < [$row_box xMin] || $x + $width > [$row_box xMax] || $x > $low || $x + $width < $high} continue
+    set clear 1
+    foreach inst [$block getInsts] {
+      if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin] && [$box xMin] < $x + $width && [$box xMax] > $x} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} { return [list $x [$row_box yMin] $row] }
+  }
+  error "no clear strap pair in [$row getName] beside the halo edge at [microns $edge]"
+}
+
+set halo [expr {round($macro_halo * $database_units)}]
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set index 0
 foreach inst [$block getInsts] {
@@ -103,10 +162,14 @@ foreach inst [$block getInsts] {
   [$buffer findITerm Y] connect $net
   foreach iterm $pins { $iterm connect $net }
   set box [$inst getBBox]
-  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 3000 : [$box xMax] + 500}]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s on %s, beside %s at %.1f um" [$inst getName] [$buffer getName] [$best getName] [microns $best_distance]]
+  set west [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2}]
+  set edge [expr {$west ? [$box xMin] - $halo : [$box xMax] + $halo}]
+  lassign [strap_site $buffer $edge $pin_y $west] x y row
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  puts [format "%s on %s at (%.2f, %.2f), beside %s at %.1f um" [$inst getName] [$buffer getName] \
+    [microns $x] [microns $y] [$best getName] [microns $best_distance]]
   incr index
 }
 global_connect

@@ -59,9 +59,11 @@ set before [cell_states]
 global_route -start_incremental
 set extra_dirty {}
 
-# Take out buffers left driving nothing, such as a delay buffer above a clock gate that the tree
-# stage moved up, and route their input nets again. The tree builder's dummy loads (clkload*)
-# drive nothing on purpose and stay.
+# Take out buffers left driving nothing, and route their input nets again. The tree builder's
+# dummy loads (clkload*) drive nothing on purpose and stay. In the engine an idle buffer on a clock
+# net stays too: taking out the delay buffer above a lifted clock gate routed that net to the gates
+# again after hold repair, and on the closure build its new route read 58.9 ps of slew at the e3
+# gate (47.7 before), which took 4.8 ps of hold from the e3 registers at FF.
 set idle 1
 while {$idle} {
   set idle 0
@@ -70,6 +72,7 @@ while {$idle} {
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [$output getITerms]] > 1)} continue
     set input [[$inst findITerm A] getNet]
+    if {$level eq "lzm_engine" && $input ne "NULL" && [$input getSigType] eq "CLOCK"} continue
     puts "Idle buffer removed: [$inst getName]"
     odb::dbInst_destroy $inst
     if {$output ne "NULL"} { odb::dbNet_destroy $output }
@@ -194,15 +197,18 @@ unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
-# The engine repairs hold first, since its buffers cost setup, then setup. At the top, buffering
-# for setup stops on RSZ-0074 (the global route rebuilt from the wires of u_token_out0.head_load
-# reaches one of its two pins), so the top sizes and swaps Vt for setup, then repairs hold.
+# The engine repairs hold first, since its buffers cost setup, then setup, and then hold again
+# within the setup margin, since the setup repair's resizing takes some hold back. At the top,
+# buffering for setup stops on RSZ-0074 (the global route rebuilt from the wires of
+# u_token_out0.head_load reaches one of its two pins), so the top sizes and swaps Vt for setup,
+# then repairs hold.
 if {$level eq "lzm_top"} {
   repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
 } else {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
 }
 
 # Legalize only the new and resized cells: every other cell is locked, then placed again

@@ -284,3 +284,12 @@ database and commit.
      - -
      - 25,081 cells after the tree (10,242 taps)
      - not run
+   * - Register files' clock buffers over the M5 straps, ECO keeps idle clock buffers (Engine tree and drop trial)
+     - ``lzm_engine``
+     - detailed route; ECO not finished
+     - +20.1 / 0 global after two rounds; -20.5 / -32.6 extracted before the ECO
+     - +21.7 / +6.8 global; +18.1 / -1.6 extracted before the ECO
+     - 0 at 0.15
+     - 0 router markers
+     - -
+     - 451 / - / -

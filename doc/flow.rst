@@ -127,11 +127,12 @@ Power grid
        joined there to the engine's M6 pins
    * - M8
      - none
-     - 1.5 um straps, each net every 4 um
+     - 1.5 um straps 0.3 um apart, each net every 3.6 um, placed over the
+       engine pin pairs
    * - M9
      - none
      - 2 um straps, four of each net under each 16 um bump pad, the pads of
-       each net every 50 um
+       each net every 50 um, placed for the engines' middles
 
 A wider M7 strap would need 0.072 um of spacing to a chip wire on a
 reserved track, which no width between two reserved tracks leaves, so the
@@ -159,11 +160,24 @@ side, carries no supply from the core's bottom edge to the pin, so that
 the top's clock riser reaches the pin from M7 through V6. The column is
 blocked while the grid is built and freed afterwards.
 
+Sign-off feeds each engine's current in at the middle of each of its M6
+pins, so the top's drop at an engine grows with the M7 from a pin to the
+nearest M8 strap of its net and with the M8 run from the engine's middle to
+the nearest pad column. The M8 pitch of 3.6 um is two thirds of the
+engines' 5.4 um pin pitch, and one gap between a ground and a power strap
+lies over the gap of an engine pin pair, so every engine pin lies within
+0.35 um of an M8 strap of its net. The straps stay 1.5 um wide, because the
+drop analysis counts a 1.5 um strap over the engines twice (its V7 arrays
+leave two rows of nodes) and a wider one once, so a wider strap reads worse
+in sign-off although it carries more.
+
 The deck limits M9 to 2 um (M9.W.5), although the kit's LEF does not, so
 four 2 um straps of a net lie under each 16 um pad. They stand 4.1 um
 apart, since the grid builder drops a strap within 2 um of another of its
-net. The pads of a net are centred 10.3 um (ground) and 35.3 um (power)
-from the core's west edge, which keeps the last power pad on the die.
+net. The grid script places the pad columns so that no engine's middle lies
+more than 20.46 um from a column of either net. This puts ground pads at
+50.95 um and power pads at 25.95 um from the die's west edge, then every
+50 um, with 16 ground and 17 power columns on the die.
 ``scripts/write_bump_sources.tcl`` groups the straps of each rail that a
 pad spans and writes the sign-off sources from the floorplan
 (``make signoff-bumps``).
@@ -181,40 +195,40 @@ stream of the floorplan (taps, macros and the grid, with an engine stream
 of its own grid and register files), and the drop is studied with
 ``analyze_power_grid`` on the floorplan, since sign-off's drop check needs
 a routed database. The study uses the kit's resistances as sign-off states
-them, the bump points of ``signoff/lzm_top.bumps.toml`` as sources, 1.8 mW
-for each staging register file and 150.5 mW for each engine, the power of
-the first routed engine. The bands' standard cells are not placed and draw
-nothing. Record Top grid rules and drop gives the runs.
+them, the bump points of ``signoff/lzm_top.bumps.toml`` as sources, and
+each engine at the power of its own run (151.0 mW for the closure build).
+The bands' standard cells are not placed and draw nothing. Record Top grid
+rules and drop gives the runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Earlier grid, sign-off on the second routed top
-     - This grid, floorplan study
+     - Grid before the M8 and pad change, floorplan study
+     - Current grid, floorplan study
    * - DRC markers beyond a stock block's
      - 731 (M7.S.2 574, V7.M7.EN.1 126, M9.W.5 31) in 276 windows
      - 0 in 289 windows
-   * - Drop, VDD
+     - 0 in 289 windows
+   * - Drop at the engines, VDD
      - 3.75% (26.3 mV) at ``u_engine0``
-     - 2.89% (20.3 mV) at ``u_engine0``
-   * - Drop, VSS
-     - 3.03% (21.2 mV) at a staging register file
-     - 2.86% (20.0 mV) at ``u_engine3``
+     - 2.91% (20.4 mV) at ``u_engine0``
+     - 2.31% (16.2 mV) at ``u_engine3``
+   * - Drop at the engines, VSS
+     - not read (worst point 3.03% at a staging register file)
+     - 2.87% (20.1 mV) at ``u_engine3``
+     - 2.55% (17.9 mV) at ``u_engine1``
 
-The study finds each rail's worst point at an engine. The analysis feeds an
-engine's current in at the middle of each of its M6 pins, so the drop
-grows with the M8 run from the engine's middle to the nearest pads of the
-rail, which is longest for power at ``u_engine0`` and for ground at
-``u_engine3``. With every load at zero it still reads up to 0.5 mV (VDD)
-and 0.9 mV (VSS) at the engines, so the drops caused by the loads are
-19.7 and 19.1 mV (2.82% and 2.73%). It leaves the staging register files'
-own nodes floating, at 0.12 to 0.34 V on VDD and 0.54 to 0.74 V on VSS
-with no current at all, so for them only the change that their 1.8 mW
-makes is read: 4.0 mV (VDD) and 5.0 mV (VSS), against 5.1 and 6.9 mV
-before they had M6 straps of their own. Both engine figures are over the
-top's 2.5% at the first engine's power, and the rebuilt engine's own run
-gives the power that sign-off will use.
+Most of an engine's drop in this check lies in the M8 run from the pad
+columns to the engine's middle and in the convergence of its current on the
+middles of its M6 pins. Fed evenly along its pins the same engine drops
+about 3 mV, so the figures follow from the check's feed more than from the
+grid. The analysis leaves the staging register files' own nodes floating
+on the floorplan, so their drop is read from the analysis's network solved
+again with ngspice: at sign-off's 7.87 mW each the worst reads 13.9 mV
+(VDD) and 19.2 mV (VSS) on the current grid. The ground figures at the
+engines and at the register files are over the top's 2.5%.
 
 Manufacturability rules
 -----------------------

@@ -454,10 +454,10 @@ Supplies and IR drop
 
 The top's supply pins are its M9 straps, 2 um wide and running north to
 south over nearly the whole die. Four straps of a net, 4.1 um apart, lie under each
-bump pad column. The pad columns of a net are 50 um apart, centred 11.38 um
-(``VSS``) and 36.38 um (``VDD``) from the die's west edge, 17 columns each.
-The IR-drop check assumes a bump array of 50 um pitch per rail with 16 um
-pads at y 25, 75 and 125 um, 51 bumps per rail
+bump pad column. The pad columns of a net are 50 um apart, centred 50.95 um
+(``VSS``, 16 columns) and 25.95 um (``VDD``, 17 columns) from the die's west
+edge. The IR-drop check assumes a bump array of 50 um pitch per rail with
+16 um pads at y 25, 75 and 125 um, 48 ground and 51 power bumps
 (``signoff/lzm_top.bumps.toml``, written from the floorplan by
 ``scripts/write_bump_sources.tcl``). If your bump array differs, give the
 drop check your own sources. The engines' supply pins are their M6 straps

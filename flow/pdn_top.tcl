@@ -64,21 +64,69 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.096 -pitch 2.56 \
   -offset [m7_offset [[$block getCoreArea] xMin] [[$block getCoreArea] xMax] 2.56] -starts_with GROUND
 
-# Lay M8 straps 1.5 um wide every 2 um
-add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 0.5 -pitch 4.0 -offset 0.15
+# Lay M8 straps 1.5 um wide and 0.3 um apart, ground and power every 3.6 um
+# Sign-off feeds each engine's current in at the middle of each of its M6 pins, so the M7 from a
+# pin up to the nearest M8 strap of its net carries that current. The pitch is two thirds of the
+# engines' 5.4 um pin pitch and one gap between a ground and a power strap lies over the gap of an
+# engine pin pair, so every engine pin lies within 0.35 um of an M8 strap of its net.
+set m8_width 1.5
+set m8_spacing 0.3
+set m8_pitch 3.6
+set engine_master [[lindex $engines 0] getMaster]
+set engine_y [lindex [[lindex $engines 0] getLocation] 1]
+foreach net_name {VDD VSS} {
+  set spans {}
+  foreach mpin [[$engine_master findMTerm $net_name] getMPins] {
+    foreach box [$mpin getGeometry] { lappend spans [list [$box yMin] [$box yMax]] }
+  }
+  set lowest_pin($net_name) [lindex [lsort -integer -index 0 $spans] 0]
+}
+set pair_gap [expr {($engine_y + ([lindex $lowest_pin(VSS) 1] + [lindex $lowest_pin(VDD) 0]) / 2.0) / $database_units}]
+set core_y [expr {[[$block getCoreArea] yMin] / double($database_units)}]
+set ground_centre [expr {$pair_gap - ($m8_spacing + $m8_width) / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {fmod($ground_centre - $core_y, $m8_pitch)}] -starts_with GROUND
+
+# Place the pad columns, every 50 um for each net and 25 um between the nets
+# Sign-off feeds each engine's current in at the middles of its pins, and the drop there grows with
+# the distance from the middle to the nearest pad column of the net, up to half the pad pitch. The
+# engines stand 209.088 um apart, so no placement brings every middle near both nets. The ground
+# column position is searched for the one whose largest distance over engines and nets is least.
+set pad_pitch 50.0
+set engine_middles [lmap engine $engines {
+  expr {([[$engine getBBox] xMin] + [[$engine getBBox] xMax]) / 2.0 / $database_units}
+}]
+set best_distance inf
+for {set step 0} {$step < 2500} {incr step} {
+  set ground_pad [expr {$step * 0.01}]
+  set largest 0.0
+  foreach middle $engine_middles {
+    foreach pad [list $ground_pad [expr {$ground_pad + $pad_pitch / 2}]] {
+      set distance [expr {fmod(abs($middle - $pad), $pad_pitch)}]
+      set largest [expr {max($largest, min($distance, $pad_pitch - $distance))}]
+    }
+  }
+  if {$largest < $best_distance} {
+    set best_distance $largest
+    set pad_centre(VSS) $ground_pad
+  }
+}
+set pad_centre(VDD) [expr {$pad_centre(VSS) + $pad_pitch / 2}]
+puts [format "Pad columns: ground at %.2f um and power at %.2f um modulo %g, engine middles at most %.2f um from a column of each net" \
+  $pad_centre(VSS) $pad_centre(VDD) $pad_pitch $best_distance]
 
 # Lay M9 straps 2 um wide, four of each net under each 16 um bump pad
 # The deck allows M9 2 um wide at most (M9.W.5), and the grid builder drops a strap that stands
 # within twice the wide-metal spacing (1 um) of another of its net, so the straps are 4.1 um apart.
-# The pads of a net are centred 10.3 um (ground) and 35.3 um (power) from the core edge, every
-# 50 um, so that the last power pad still lies on the die.
 set m9_width 2.0
 set m9_step 4.1
-set m9_first [expr {10.3 - 1.5 * $m9_step}]
-foreach index {0 1 2 3} {
-  set offset [expr {$m9_first + $index * $m9_step}]
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch 50.0 -offset $offset -nets VSS
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch 50.0 -offset [expr {$offset + 25.0}] -nets VDD
+set core_x [expr {[[$block getCoreArea] xMin] / double($database_units)}]
+foreach net_name {VDD VSS} {
+  set first [expr {fmod($pad_centre($net_name) - 1.5 * $m9_step - $core_x + $pad_pitch, $pad_pitch)}]
+  foreach index {0 1 2 3} {
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $pad_pitch \
+      -offset [expr {$first + $index * $m9_step}] -nets $net_name
+  }
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

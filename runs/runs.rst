@@ -293,3 +293,12 @@ database and commit.
      - 0 router markers
      - -
      - 451 / - / -
+   * - M8 over the engine pin pairs and pad columns placed for the engines (Top grid rules and drop)
+     - ``lzm_top``
+     - floorplan, grid only
+     - -
+     - -
+     - -
+     - signoff drc 0 beyond stock in 289 of 1,445 windows (grid, taps and macros only)
+     - -
+     - not run (the rules script found no supply shape on a reserved track)

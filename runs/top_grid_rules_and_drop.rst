@@ -167,3 +167,230 @@ use, and only sign-off's drop check on a routed top gives the figure of
 record, including the staging register files. The DRC figures rest on two
 draws of 289 of 1,445 windows of a floorplan without standard cells,
 routing or fill.
+
+Drop by segment
+---------------
+
+The drop was studied again on the floorplan of a later top build, with the
+closure build's engine (151.0 mW at TT) and the same resistances, sources
+and staging load as above. ``write_pg_spice`` wrote the network that
+``analyze_power_grid`` solves, and ngspice solved it again for the voltage
+of every node. Its engine readings lie 0.5 to 0.9 mV under the analysis's
+own. With one engine as the only load, the power that each layer
+dissipates, divided by the engine's current, splits that engine's drop
+exactly.
+
+The analysis ties an engine's supply terminal to the middle of each of its
+19 M6 pins of the net, so the engine's 215.7 mA enters the grid at 19
+points on one column at the engine's middle. From there the current runs
+through V6 and M7 to the nearest M8 strap of its net, along M8 to the pad
+columns up to 25 um away, and through V8 and M9 to the bumps.
+
+.. list-table:: Drop by segment with one engine as the only load (mV)
+   :header-rows: 1
+
+   * - Segment
+     - VDD at ``u_engine0``
+     - VSS at ``u_engine3``
+     - VDD at ``u_engine0``, each strap counted once
+   * - M9
+     - 1.0
+     - 1.1
+     - 1.3
+   * - V8
+     - 0.3
+     - 0.3
+     - 0.4
+   * - M8
+     - 8.7
+     - 8.5
+     - 14.5
+   * - V7
+     - 0.6
+     - 0.7
+     - 0.6
+   * - M7
+     - 2.4
+     - 2.5
+     - 2.8
+   * - V6
+     - 1.4
+     - 1.5
+     - 1.2
+   * - M6 (the engine's pins)
+     - 5.3
+     - 4.8
+     - 7.2
+   * - Total
+     - 19.8
+     - 19.2
+     - 28.0
+
+M8 holds the largest share, and 8.3 mV of its 8.7 mV lies more than 2 um
+from the engine's middle, on the run from the pad columns. Within 2 um of
+the middle lie another 8.5 mV (M6 4.4, M7 1.9, V6 1.3, V7 0.6 and M8
+0.5 mV), where the current converges on the 19 points. Along one path the
+drop reads 19.8 mV at the middle of the pin at y = 96.77 um, 18.3 mV on
+M7 above its V6, 12.0 mV on that M7 strap 1.75 um higher under the next
+power M8 strap, 5.3 mV on that M8 strap 17.7 um east under the nearest
+power M9 strap, and nothing at the bump.
+
+The analysis chains the nodes of a strap and gives every link the strap's
+whole width. Over the engines the V7 arrays leave two rows of nodes in a
+1.5 um M8 strap, so M8 there conducts twice what its metal does. A cut
+across the power M8 over ``u_engine0`` reads 202 S um, against 101 for 27
+straps of 1.5 um at 0.401 ohm a square. Straps of 1.7 or 2 um get a single
+row, which is why the M8 trials above read worse although they added
+metal. The last column gives the same network with each strap counted
+once.
+
+Fed evenly along its pins, as the engine's own check assumes at its
+boundary, the same engine drops at most 2.9 mV at any pin node (4.1 mV with
+straps counted once). Tied to the middles of eight 24.6 um pieces of each
+pin, which is what the analysis would do with an abstract that draws each
+pin as eight rectangles, it reads 2.4 mV (3.2 mV). The drop at the engines
+therefore follows from the way the check feeds them far more than from
+the grid.
+
+Grid change
+~~~~~~~~~~~
+
+.. list-table:: Worst engine on the floorplan of each grid (mV)
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - VDD, straps counted once
+     - VSS, straps counted once
+   * - Grid of this record
+     - 20.4 (``u_engine0``)
+     - 20.1 (``u_engine3``)
+     - 28.0
+     - 27.3
+   * - M8 2 um every 5.4 um, 0.3 um apart over each engine pin pair
+     - 26.0 (``u_engine0``)
+     - not run
+     - 26.8
+     - not run
+   * - M8 1.7 um every 4 um, 0.3 um apart
+     - 25.3 (``u_engine0``)
+     - 23.7 (``u_engine3``)
+     - 25.6
+     - 24.5
+   * - M8 1.5 um every 3.6 um, 0.3 um apart
+     - 19.4 (``u_engine0``)
+     - 18.2 (``u_engine3``)
+     - 26.2
+     - 25.8
+   * - The same over the engine pin pairs
+     - 18.9 (``u_engine0``)
+     - 17.9 (``u_engine3``)
+     - 25.8
+     - 25.3
+   * - Pad columns placed for the engines' middles
+     - 17.4 (``u_engine3``)
+     - 20.1 (``u_engine2``)
+     - 22.2
+     - 27.0
+   * - Both of the last two (new grid)
+     - 16.2 (``u_engine3``), 2.31%
+     - 17.9 (``u_engine1``), 2.55%
+     - 20.7
+     - 25.1
+
+The new grid keeps 1.5 um M8 straps, whose V7 arrays and rows of nodes
+stay as they were, and sets them 0.3 um apart, which gives each net 11%
+more M8. Their pitch of 3.6 um is two thirds of the engines' pin pitch, and
+one gap between a ground and a power strap lies over the gap of an engine
+pin pair, so every engine pin lies within 0.35 um of an M8 strap of its net
+(1.2 um before). Wider straps cut more drop with straps counted once, but
+sign-off's count reads them worse, so they were not taken.
+
+The pad columns are placed so that no engine's middle lies more than
+20.46 um from a column of either net (24.06 um before, power at
+``u_engine0``). Because the engines stand 209.088 um apart and the two
+nets' columns 25 um apart, no placement does better. Ground pads are now
+centred at 50.95 um and every 50 um after it, and power pads at 25.95 um.
+Ground has one column fewer on the die (16 columns, 48 bumps), and
+``signoff/lzm_top.bumps.toml`` was written again from the new floorplan.
+The floorplan step passed the rules script (3,299 tracks reserved, no
+supply shape on a reserved track). The via guard removed 944 V7 vias on
+the ends of the engines' M7 straps, which now end under an M8 strap.
+
+DRC of the new grid
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC ran once on a stream of the new floorplan, made as above
+with an engine stream of the engine floorplan's grid and register files::
+
+    PASS  drc          3 of 3 items passed, 1566 s
+            note: the deck ran on 289 of the die's 1445 windows; --seed draws others
+            note: 911113 markers lie in 6 rules that stock blocks break too, and are not judged
+
+The stock markers are V7.M8.AUX.2 (833,753, from 750,277 with the denser
+M8), V4.M5.AUX.2 (50,559), V2.M3.AUX.2 (21,246), V5.M6.AUX.2 (5,459),
+M8.S.8 (90, from 82) and GATE.S.1 (6, in the engine stream's cells). No
+rule beyond a stock block's has a marker.
+
+Routed top and the staging register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drop check ran on the routed top of the same build, which has
+the grid of this record. No engine run stood under ``build/signoff``, and
+the check gave the engines no power without a note, so it read the top's
+own cells and the staging register files alone::
+
+    FAIL  ir           1 of 3 items passed, 1504 s
+            drop/VDD pass 2.4131 % (at most 2.5), 16.9 mV at u_staging0.g_quarter[2].u_ram.u_macro (116.5, 23.664)
+            drop/VSS fail 3.995 % (at most 2.5), 28 mV at clkbuf_3_1__f_u_staging1.output_clk (331.398, 18.36)
+
+Sign-off gives each staging register file 7.87 mW, its Liberty power
+(6.07 mW) with the configured 1.8 mW added to it. With that load the
+floorplan network reads 16.9 mV at the same register file of
+``u_staging0``, as sign-off does, so the study and sign-off agree there.
+On the new grid the worst register file reads 13.9 mV (VDD) and 19.2 mV
+(VSS, ``u_staging2``, the same without the engines' current). The
+register files' ground current runs in M9 from the ground pad row at
+y = 50 um, 26 um above them.
+
+The VSS worst point lies among the standard cells in the 10 um channel
+between the third and fourth register files of ``u_staging1``, whose only
+M5 pair stands at its east edge, 7.2 um from the clock buffer that reads
+28 mV. The floorplan
+cannot show that channel, since its cells are not placed.
+
+The study of the engines on the routed database, with sign-off's power for
+every other instance, read 21.7 mV (VDD, ``u_engine0``) and 19.6 mV (VSS,
+``u_engine3``), 1.3 mV over and 0.5 mV under the floorplan's readings of
+the same grid. Its solution was not usable in the south band, where cells
+read up to 0.79 V (VDD) and 0.93 V (VSS) of drop.
+
+Shifting the pad rows by 11.2 um, ground to y = 11.2, 61.2 and 111.2 um and
+power to 36.2, 86.2 and 136.2 um, brings the register files to 16.7 mV
+(VDD) and 12.2 mV (VSS) in the floorplan network. The engines then have no
+ground row above 111.2 um, since one at 161.2 um does not fit on the die,
+and read 20.1 mV on VSS, so the rows stay where they were.
+
+Open
+~~~~
+
+The new grid reads 16.2 mV (2.31%) on VDD and 17.9 mV (2.55%) on VSS at the
+engines, so ground stays 0.4 mV over the top's 2.5% and no grid variant
+gives margin. The cause is the check's feed of the engines, in which each
+engine's 215.7 mA enters at 19 points on its middle column. An engine
+abstract that draws each M6 pin as eight rectangles would bring the
+readings to 2.0 to 2.7 mV on the new grid and 2.1 to 3.4 mV on the old,
+with straps counted either way. That is a change to the engine's abstract,
+made and checked at the engine's level, and it is not made here.
+
+The staging register files read 19.2 mV on VSS at 7.87 mW each, and the
+routed top's worst ground point lies in a staging channel with one M5
+pair. Both need the placed top with the new grid, and neither is changed
+here. Further M5 straps in the staging channels and more ground metal
+between the register files and the ground pad row are the candidates.
+
+The DRC figures rest on one draw of 289 of 1,445 windows of a floorplan
+without standard cells, routing or fill. The figures with straps counted
+once come from the analysis's own network with each strap's parallel
+links scaled back to the strap's width, and are an estimate.

@@ -510,7 +510,7 @@ Timing ECO
 FF from ``route.spef``, which ``flow/extract.tcl`` writes with the kit's
 rules in a session of its own: extraction drops the detailed router's
 patches from the database it runs on, and a detailed route after it found
-over a million markers. Before the timing repair it makes three changes
+over a million markers. Before the timing repair it makes the changes
 that the routed parasitics call for:
 
 #. Buffers that drive nothing are taken out, and their input nets routed
@@ -521,6 +521,14 @@ that the routed parasitics call for:
    ``BUFx12_ASAP7_75t_L`` at their centre. The detailed router took one of
    the engine's leaf nets 123 um on M2 to M4, and its far pins read 176 ps
    at TT against 60 ps.
+#. At the top, the clock is balanced again on the extracted parasitics.
+   The tree stage balances on placement estimates of M5 wire, and the
+   routed spine and risers on M6 and M7 come out 25 to 59 ps faster
+   depending on the branch. Every leaf whose registers arrive more than
+   20 ps before the engines' register mean (engine pin plus the insertion of
+   the engine's view) gets a ``BUFx2_ASAP7_75t_L`` delay stage, one stage a
+   round. The staging register files keep their clock, because their write
+   data holds against it.
 #. Slews are repaired on the extracted parasitics (5% margin), with the
    scan enable's case analysis lifted.
 
@@ -533,7 +541,8 @@ detailed router route those nets again while the rest keep their wires. A
 new neighbour can leave a routed pin without an access point, and the
 detailed router then stops on ``DRT-1231``, so the neighbours' nets are
 routed again too, and if the router still stops on a pin, that pin's net is
-taken off and routing runs again. The rows are filled again and the result
+taken off and routing runs again. The nets of any marker that the router
+leaves are routed again, up to three passes. The rows are filled again and the result
 is ``eco.odb``, from which each level's final views come.
 
 At the top, buffering for setup stopped on ``RSZ-0074`` (the global route

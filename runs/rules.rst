@@ -123,3 +123,10 @@ Manufacturability rules of the flow notes).
      - 449
      - 0
      - 0
+   * - ``lzm_top``
+     - ``final.odb``, routed closure build
+     - Top routed closure build
+     - ``9927c29``
+     - 41
+     - 0
+     - 0

@@ -302,3 +302,12 @@ database and commit.
      - signoff drc 0 beyond stock in 289 of 1,445 windows (grid, taps and macros only)
      - -
      - not run (the rules script found no supply shape on a reserved track)
+   * - Input skid without gates, pipeline stages in the tree, ECO clock balance (Top routed closure build)
+     - ``lzm_top``
+     - ECO and stream
+     - -0.0 / -0.0 after the ECO (+20.0 / 0 global after two rounds)
+     - +17.0 / +7.5 after the ECO
+     - 0
+     - 9 router markers after the ECO (0 before it)
+     - 26,803 cells routed (10,242 taps)
+     - 41 / 0 / 0

@@ -21,11 +21,12 @@ RTL has since changed three times with a timing report as the reason (token and 
 gates, scan pipeline stages in the RTL), and the top bench, mutants and coverage were run again on it (records Top
 scan pipeline and Top closure build). The
 engine's routed figures come from its closure build (record Engine closure build), on whose commit `5591788`
-`make` keeps every engine stage, and from a `signoff` run of every check on it. The top's routed figures still
-come from its second build (record Top grid and timing ECO, flow scripts of commit `0711654`), the project's own
-checks on it and a `signoff` run of every check on it, with DRC in a run of its own. The top's closure build
-(record Top closure build) stopped before detailed routing. Paths that touch the register files rest on their
-typical-only view, and the top reads the engines through their timing views, so those figures are estimates.
+`make` keeps every engine stage, and from a `signoff` run of every check on it (repeated on `9927c29` with the
+same verdict). The top's routed figures come from its routed closure build (record Top routed closure build), by
+`make` on commit `9927c29`, and the project's own checks on it; `signoff` has not run whole on it. Rows marked
+"second build" still give the top's second build (record Top grid and timing ECO). Paths that touch the register
+files rest on their typical-only view, and the top reads the engines through their timing views, so those figures
+are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -36,7 +37,7 @@ typical-only view, and the top reads the engines through their timing views, so 
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 on the RTL with the scan pipeline stages (survivors explained in the plan) | `signoff --only mutants` (record Top scan pipeline) |
 | Line and branch coverage | 90% (from RTL freeze) | 100% at both levels | CI, `signoff --only coverage` |
 | Engine cells | about 28,000 (ceiling 56,000) | 27,608 synthesised; 29,122 placed and 34,179 routed without taps and fill (3,863 taps) | Engine closure build |
-| Top cells of its own | about 15,000 (ceiling 30,000) | 14,577 synthesised; 30,199 routed without taps and fill (9,964 taps) | Top grid and timing ECO |
+| Top cells of its own | about 15,000 (ceiling 30,000) | 17,002 synthesised; 26,803 routed without taps and fill (10,242 taps) | Top routed closure build |
 | Engine setup, routed, SS | 0 ps | +2.2 ps after the ECO | `signoff` whole on the engine's closure build |
 | Engine hold, routed, FF | 0 ps | +2.9 ps after the ECO | `signoff` whole on the engine's closure build |
 | Engine utilization, routed | 46%, one point either way | 47.0% (49.2% on the first pass) | `scripts/check_utilization.tcl` |
@@ -48,53 +49,52 @@ typical-only view, and the top reads the engines through their timing views, so 
 | Engine IR drop | at most 0.5% | 0.56% VDD, 0.501% VSS (first pass 1.75%, 1.84%) | `signoff` whole on the engine |
 | Engine DRC, LVS, routing | clean | pass (LVS traces metal and vias, since the kit has no deck) | `signoff` whole on the engine |
 | Manufacturability rules (a) / (b) / (c), engine | 0 / 0 / 0 | 449 / 0 / 0 (first pass 914) | `scripts/check_rules.tcl` on the routed engine |
-| SLVT share | at most 25% of cells | 7.0% engine (closure build), 4.0% top (second routed top) | `scripts/check_vt_mix.tcl` |
-| Top setup / hold after the ECO, extracted (engines from their views) | 0 ps | -41.6 ps at SS / -68.2 ps at FF | `flow/eco.tcl` on the routed top |
-| Flat setup / hold across the hierarchy | 0 ps | -53.9 ps at SS / -54.3 ps at FF | `scripts/check_flat_timing.tcl` |
-| Clock skew across the hierarchy | at most 100 ps | up to 458.2 ps (`clk`, SS) | `scripts/check_flat_timing.tcl` |
-| Manufacturability rules (a) / (b) / (c), top | 0 / 0 / 0 | 116 / 0 / 0 | `scripts/check_rules.tcl` on the routed top |
+| SLVT share | at most 25% of cells | 7.0% engine (closure build), 8.7% top (routed closure build) | `scripts/check_vt_mix.tcl` |
+| Top setup / hold after the ECO, extracted (engines from their views) | 0 ps | -0.0 ps at SS (TNS -0.0) / +7.5 ps at FF | `flow/eco.tcl` on the routed top (Top routed closure build) |
+| Flat setup / hold across the hierarchy | 0 ps | -4.3 ps at SS (`rst_n` port path) / +3.0 ps at FF | `scripts/check_flat_timing.tcl` (Top routed closure build) |
+| Clock skew across the hierarchy | at most 100 ps | `clk` 88.5 ps at SS, 84.9 ps at FF; `axil_clk` 18.1 / 14.5 ps (second build 458.2 ps by the old measure) | `scripts/check_flat_timing.tcl` (Top routed closure build) |
+| Manufacturability rules (a) / (b) / (c), top | 0 / 0 / 0 | 41 / 0 / 0 (second build 116) | `scripts/check_rules.tcl` on the routed top (Top routed closure build) |
 | Scan shift through every chain | all chains | 24 of 24 | `scripts/check_scan_shift.sh` on both routed levels |
-| Top setup / hold, routed (`signoff` slack) | 0 ps | -47.9 ps at SS (5 endpoints) / -65.7 ps at FF (3 endpoints); first build -19.3 / -101.5 ps (673 endpoints) | `signoff` on the top's second build |
-| Top DRC, LVS, routing | clean | DRC 731 markers in 3 rules (M9.W.5, M7.S.2, V7.M7.EN.1; first build 42 of V7.M7.EN.1); LVS and routing pass | `signoff` on both top builds |
-| Top IR drop | at most 2.5% | 3.75% VDD, 3.03% VSS (first build 28.7%, 18.9%) | `signoff` on the top's second build |
-| Top clock-pin slew at TT / port skew | at most 60 ps / 45.5 ps | pass / 103.1 ps at SS (first build 77.9 ps at 25 pins / 72.7 ps) | `signoff` on the top's second build |
-| Top slew, capacitance, fanout | at most 0.32 ns slew | 0.418 ns at one leaf buffer input | `signoff` on the top's second build |
+| Top setup / hold, routed (`signoff` slack, second build) | 0 ps | -47.9 ps at SS (5 endpoints) / -65.7 ps at FF (3 endpoints); first build -19.3 / -101.5 ps (673 endpoints) | `signoff` on the top's second build |
+| Top DRC, LVS, routing (second build; routed closure build: 9 router markers after its ECO) | clean | DRC 731 markers in 3 rules (M9.W.5, M7.S.2, V7.M7.EN.1; first build 42 of V7.M7.EN.1); LVS and routing pass | `signoff` on both top builds |
+| Top IR drop (second build) | at most 2.5% | 3.75% VDD, 3.03% VSS (first build 28.7%, 18.9%) | `signoff` on the top's second build |
+| Top clock-pin slew at TT / port skew (second build) | at most 60 ps / 45.5 ps | pass / 103.1 ps at SS (first build 77.9 ps at 25 pins / 72.7 ps) | `signoff` on the top's second build |
+| Top slew, capacitance, fanout (second build) | at most 0.32 ns slew | 0.418 ns at one leaf buffer input | `signoff` on the top's second build |
 | Top outline | about 5:1 (4.7 to 5.3) | 810.0 x 167.9 um, 4.82:1 | Top first placement |
 | Channels between engines | at most 12 um | 10.4 um | Top first placement |
 
 ## Status
 
 The design is at full size and is **not signed off**. The engine's closure build is routed to GDS with no
-router marker and its views are written; the top's routed database of record is still its second build, and
-its closure build with the new RTL, grid and clock tree stopped before detailed routing. Figures are in
-`runs/signoff.csv`.
+router marker and its views are written. The top's routed closure build is routed to GDS on those views, with
+9 router markers left by its ECO, and `signoff` has not run whole on it. Figures are in `runs/signoff.csv`
+(engine from its whole run; the top's rows there are still the second build's).
 
 - Engine, closure build (record Engine closure build): the verdict is SIGNOFF OPEN, with 27 checks passed.
   Setup and hold are met (+2.2 ps at SS, +2.9 ps at FF), as are slew on every pin, DRC, LVS, equivalence,
   the die-area goal and utilization. Two checks are open. Clock-pin slew is 62.1 ps against 60 ps at 6 of
   4,837 pins, on leaf nets that the detailed router took on M2 to M4. IR drop is 0.56% on VDD and 0.501% on
-  VSS against 0.5%, at the row ends just east of the register files, where their clock buffers sit. The ECO
-  trials that removed each of them broke hold at FF (-7.8 and -13.0 ps), so both stay open with their
-  figures. The rule check counts 449 clock segments below M5 (914 on the first pass).
-- Top, closure build (record Top closure build): the designed tree on the engines' final views puts the
-  `clk` registers at 532.6 to 590.2 ps at SS against engine pins at 557.1 to 570.9 ps, with 710 clock
-  buffers (1,631 before). Global routing stopped at -75.5 ps of setup, on the input skid buffer's clock gate
-  enables and on the statistics read path from engine 3 to `s_axil_rdata`. The input skid buffer now loads
-  under write enables without clock gates, as the token skid buffers do, and a trial of that RTL through global
-  routing met setup (+18.6 ps at SS); the top's next build starts from it. The grid's DRC fixes pass `signoff` DRC on
-  the floorplan (record Top grid rules and drop), and the drop study there reads about 2.8% on both rails
-  against 2.5%.
-- Top, second build (record Top grid and timing ECO): SIGNOFF FAIL on electrical (0.418 ns of slew at one far
-  leaf buffer's input); open slack (setup -47.9 ps at SS on the skid clock gate enable from `tok0_ready`, hold
-  -65.7 ps at FF), port skew (103.1 ps against 45.5), IR drop (3.75% VDD, 3.03% VSS), and DRC on its grid (M9
-  straps over the deck's 2 um width limit, 31 markers, and the ends of the M7 straps over the engines, M7.S.2
-  574 and V7.M7.EN.1 126). Its flat skew was up to 458.2 ps on `clk`.
+  VSS against 0.5%, at two row ends just east of the register files, where their clock buffers sit at an
+  unfed rail end. The rule check counts 449 clock segments below M5 (914 on the first pass).
+- Engine tree and drop trial (record of that name): the tree stage now places each register file's clock
+  buffer over the first M5 strap pair beyond the macro halo, which took the drop to 0.37% VDD and 0.41% VSS
+  in a trial. The flow scripts of `HEAD` carry that change and the ECO's second hold pass, so `make` rebuilds
+  the engine from its tree stage, and the engine figures above stay those of `5591788` until that build has
+  run.
+- Top, routed closure build (record Top routed closure build): after the ECO setup reads -0.0 ps at SS and
+  hold +7.5 ps at FF on the engines' views. The ECO balances the clock again on the extracted parasitics,
+  which took the flat skew of `clk` from 101.4 ps to 88.5 ps at SS (84.9 ps at FF). Flat timing passes at FF
+  and misses setup at SS by 4.3 ps on the `rst_n` port path. The router left 9 markers after the ECO, rule
+  (a) counts 41 trunk segments, and the drop on both rails stays over 2.5% (the supply study in the record
+  Top grid rules and drop names the top grid and engine feed changes that it needs). The denser M8 and the
+  pad columns placed for the engines from that study are in the flow scripts of `HEAD` and came after this
+  build, which `make` therefore builds again.
 
 Every open item stands in `signoff/pending` with its figure. Of the project's own checks, the four-state
 simulation passes in CI; on the routed engine the Vt mix and utilization pass and the rule check fails rule
-(a); on the second routed top the Vt mix and utilization pass, the scan shift passed 23 of 24 chains, flat
-timing fails at both corners, and rule (a) fails. The scan shift simulation and the flat timing have not run on
-the closure builds.
+(a); on the routed top the Vt mix and utilization pass, flat timing passes at FF and fails at SS, and rule (a)
+fails. The scan shift simulation has not run on the routed closure build (23 of 24 chains on the second
+build).
 
 ## RTL freeze
 

@@ -175,6 +175,9 @@ if {$level eq "lzm_top"} {
     estimate_parasitics -placement
     foreach corner {SS FF} { read_spef -corner $corner $build_dir/route.spef }
   }
+  # Connect the supplies of the delay stages before they are kept from repair, since the supply
+  # connection skips a cell kept from repair: the closure build's 44 stages had none.
+  global_connect
   foreach inst $kept { $inst setDoNotTouch 1 }
   foreach inst [$block getInsts] {
     if {[string match clock_delay* [$inst getName]] && ![$inst isDoNotTouch]} { $inst setDoNotTouch 1 }

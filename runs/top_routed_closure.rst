@@ -150,15 +150,31 @@ widest spread of ``clk`` now lies inside the engines: engine 3's earliest
 register (489.9 ps) and engine 1's register-file clock (578.4 ps), whose
 engine pins arrive 18 ps apart.
 
+Sign-off checks
+---------------
+
+``signoff run signoff/lzm_top.toml --only slack,clocks,electrical,ir,routing``
+ran on the final database; it is no sign-off run. Slack missed setup at SS
+by 1.1 ps on the same ``rst_n`` path (1 of 7,580 endpoints) and met hold at
+both corners; electrical passed (the second build's slew miss is gone); ir
+stopped on the delay stages below. Clocks and routing had not reported when
+this record was written. The scan shift simulation
+(``scripts/check_scan_shift.sh`` on the final databases) passed through all
+20 chains of the top and the 4 of the engine.
+
 Open
 ----
 
+- Supplies: the 44 delay stages of the ECO's clock balance have their
+  supply pins on no net. ``signoff`` ir stopped on them ("their supply pins
+  are on no supply net"), since the ECO kept them from repair before its
+  supply connection, which skips such cells. The script now connects them
+  first; this build's database keeps the fault.
 - Routing: 9 markers from the ECO's router. The routed database before the
   ECO had none.
 - Flat setup at SS: -4.3 ps on ``rst_n``.
 - Rule (a): 41 trunk segments off M6/M7.
-- Not run on this build: ``signoff`` DRC, LVS and the whole run, the scan
-  shift simulation and the comparison of the engine's views with flat
+- Not run on this build: ``signoff`` DRC, LVS and the whole run, and the comparison of the engine's views with flat
   timing. The drop on both rails is over 2.5% (run record Top grid rules
   and drop, and the supply study there), and the top grid and the engines'
   feed need the changes that study names.

@@ -54,7 +54,7 @@ are estimates.
 | Flat setup / hold across the hierarchy | 0 ps | -4.3 ps at SS (`rst_n` port path) / +3.0 ps at FF | `scripts/check_flat_timing.tcl` (Top routed closure build) |
 | Clock skew across the hierarchy | at most 100 ps | `clk` 88.5 ps at SS, 84.9 ps at FF; `axil_clk` 18.1 / 14.5 ps (second build 458.2 ps by the old measure) | `scripts/check_flat_timing.tcl` (Top routed closure build) |
 | Manufacturability rules (a) / (b) / (c), top | 0 / 0 / 0 | 41 / 0 / 0 (second build 116) | `scripts/check_rules.tcl` on the routed top (Top routed closure build) |
-| Scan shift through every chain | all chains | 24 of 24 | `scripts/check_scan_shift.sh` on both routed levels |
+| Scan shift through every chain | all chains | 24 of 24 (20 top, 4 engine) | `scripts/check_scan_shift.sh` on both final databases (Top routed closure build) |
 | Top setup / hold, routed (`signoff` slack, second build) | 0 ps | -47.9 ps at SS (5 endpoints) / -65.7 ps at FF (3 endpoints); first build -19.3 / -101.5 ps (673 endpoints) | `signoff` on the top's second build |
 | Top DRC, LVS, routing (second build; routed closure build: 9 router markers after its ECO) | clean | DRC 731 markers in 3 rules (M9.W.5, M7.S.2, V7.M7.EN.1; first build 42 of V7.M7.EN.1); LVS and routing pass | `signoff` on both top builds |
 | Top IR drop (second build) | at most 2.5% | 3.75% VDD, 3.03% VSS (first build 28.7%, 18.9%) | `signoff` on the top's second build |
@@ -83,8 +83,11 @@ router marker and its views are written. The top's routed closure build is route
   run.
 - Top, routed closure build (record Top routed closure build): after the ECO setup reads -0.0 ps at SS and
   hold +7.5 ps at FF on the engines' views. The ECO balances the clock again on the extracted parasitics,
-  which took the flat skew of `clk` from 101.4 ps to 88.5 ps at SS (84.9 ps at FF). Flat timing passes at FF
-  and misses setup at SS by 4.3 ps on the `rst_n` port path. The router left 9 markers after the ECO, rule
+  which took the flat skew of `clk` from 101.4 ps to 88.5 ps at SS (84.9 ps at FF). Its 44 delay stages were
+  left without supply connections (the ECO kept them from repair before connecting supplies; the script now
+  connects them first), so `signoff` ir stopped on this database. Flat timing passes at FF
+  and misses setup at SS by 4.3 ps on the `rst_n` port path; `signoff` slack reads -1.1 ps there and meets hold,
+  and electrical passes. The router left 9 markers after the ECO, rule
   (a) counts 41 trunk segments, and the drop on both rails stays over 2.5% (the supply study in the record
   Top grid rules and drop names the top grid and engine feed changes that it needs). The denser M8 and the
   pad columns placed for the engines from that study are in the flow scripts of `HEAD` and came after this
@@ -93,8 +96,7 @@ router marker and its views are written. The top's routed closure build is route
 Every open item stands in `signoff/pending` with its figure. Of the project's own checks, the four-state
 simulation passes in CI; on the routed engine the Vt mix and utilization pass and the rule check fails rule
 (a); on the routed top the Vt mix and utilization pass, flat timing passes at FF and fails at SS, and rule (a)
-fails. The scan shift simulation has not run on the routed closure build (23 of 24 chains on the second
-build).
+fails. The scan shift simulation passes through all 20 chains of the routed closure build and the engine's 4.
 
 ## RTL freeze
 

@@ -2,10 +2,15 @@
 
 STA := sta -no_splash -no_init -threads 4 -exit
 SIGNOFF_JOBS := 8
-SIGNOFF_CHECKS := build/signoff/checks
+# Where the steps keep their logs and statuses, where signoff writes its runs, which configurations
+# it reads, and which database stage the own checks read; a bad case sets them apart
+SIGNOFF_CHECKS ?= build/signoff/checks
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_CONFIGS ?= signoff
+SIGNOFF_STAGE ?= final
 FLAT_STANDIN := build/signoffcfg/flat
 
-.PHONY: signoff signoff-bumps check-flat-timing check-flat-timing-SS check-flat-timing-FF \
+.PHONY: signoff signoff-checks check-signoff-cases signoff-bumps check-flat-timing check-flat-timing-SS check-flat-timing-FF \
   check-flat-timing-test check-flat-timing-cases flat-timing-standin
 
 # Run one step, log it and keep its status, without stopping the run. A failing own check
@@ -22,12 +27,13 @@ define signoff_step
 	  echo $$status > $(SIGNOFF_CHECKS)/$(1).status
 endef
 
-# Run signoff whole on a level, where only the verdicts PASS and OPEN count as passed
+# Run signoff whole on a level, where only the verdicts PASS and OPEN count as passed. A level that
+# fails, or a run that gives no verdict, is kept as FAIL and the run goes on to the next step.
 define signoff_level
 	@mkdir -p $(SIGNOFF_CHECKS)
 	@echo "== signoff $(1)"
-	@signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_CHECKS)/signoff-$(1).log || true; \
-	  verdict=$$(grep -oE "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_CHECKS)/signoff-$(1).log | tail -1 | cut -d' ' -f2); \
+	@signoff run $(SIGNOFF_CONFIGS)/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_CHECKS)/signoff-$(1).log || true; \
+	  verdict=$$(grep -oE "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_CHECKS)/signoff-$(1).log | tail -1 | cut -d' ' -f2 || true); \
 	  echo $${verdict:-FAIL} > $(SIGNOFF_CHECKS)/signoff-$(1).status
 endef
 
@@ -41,24 +47,28 @@ define signoff_build
 	  echo $$status > $(SIGNOFF_CHECKS)/$(1).status
 endef
 
-# Rebuild both levels to GDS, run signoff on each and the project's own checks on the routed
-# databases, then list every step with its status
+# Rebuild both levels to GDS, then run the sign-off steps
 signoff:
 	@rm -rf $(SIGNOFF_CHECKS)
 	$(call signoff_build,build-lzm_engine,,lzm_engine-route lzm_engine-final lzm_engine-gds lzm_engine-abstract)
 	$(call signoff_build,build-lzm_top,build-lzm_engine,lzm_top-route lzm_top-final lzm_top-gds)
 	$(call signoff_build,handoff,build-lzm_top,handoff)
-	$(call signoff_step,bump-sources,DATABASE=build/lzm_top/final.odb OUTPUT=$(SIGNOFF_CHECKS)/lzm_top.bumps.toml \
+	+@$(MAKE) --no-print-directory signoff-checks
+
+# Run signoff whole on each level and the project's own checks on the routed databases, each step
+# whatever the steps before it gave, then list every step in the folder with its status
+signoff-checks:
+	$(call signoff_step,bump-sources,DATABASE=build/lzm_top/$(SIGNOFF_STAGE).odb OUTPUT=$(SIGNOFF_CHECKS)/lzm_top.bumps.toml \
 	  $(OPENROAD) scripts/write_bump_sources.tcl && cmp signoff/lzm_top.bumps.toml $(SIGNOFF_CHECKS)/lzm_top.bumps.toml,)
 	$(call signoff_level,lzm_engine)
 	$(call signoff_level,lzm_top)
 	$(call signoff_step,check-four-state,scripts/check_four_state.sh,own)
-	$(call signoff_step,check-scan-shift,STAGE=final scripts/check_scan_shift.sh,own)
+	$(call signoff_step,check-scan-shift,STAGE=$(SIGNOFF_STAGE) scripts/check_scan_shift.sh,own)
 	$(call signoff_step,check-flat-timing-SS,CORNER=SS $(STA) scripts/check_flat_timing.tcl,own)
 	$(call signoff_step,check-flat-timing-FF,CORNER=FF $(STA) scripts/check_flat_timing.tcl,own)
 	$(foreach level,$(LEVELS),$(foreach check,vt_mix utilization rules,\
-	  $(call signoff_step,check-$(subst _,-,$(check))-$(level),LEVEL=$(level) STAGE=final $(OPENROAD) scripts/check_$(check).tcl,own)$(newline)))
-	$(call signoff_step,check-top-drop,LEVEL=lzm_top STAGE=final $(OPENROAD) scripts/check_top_drop.tcl,own)
+	  $(call signoff_step,check-$(subst _,-,$(check))-$(level),LEVEL=$(level) STAGE=$(SIGNOFF_STAGE) $(OPENROAD) scripts/check_$(check).tcl,own)$(newline)))
+	$(call signoff_step,check-top-drop,LEVEL=lzm_top STAGE=$(SIGNOFF_STAGE) $(OPENROAD) scripts/check_top_drop.tcl,own)
 	@echo
 	@echo "Sign-off steps (logs in $(SIGNOFF_CHECKS))"
 	@failed=0; for file in $(SIGNOFF_CHECKS)/*.status; do \
@@ -68,6 +78,23 @@ signoff:
 	  done; \
 	  if [ $$failed -gt 0 ]; then echo "make signoff: $$failed steps failed"; exit 1; fi; \
 	  echo "make signoff: every step passed or is open"
+
+# Bad case: both levels made to fail, by configurations that do not exist, and every own check on a
+# database stage and netlists that do not exist. The run must go on past each failing step, list
+# all fourteen steps and end in failure.
+SIGNOFF_CASE := build/checks/signoff_case
+check-signoff-cases:
+	@rm -rf $(SIGNOFF_CASE); mkdir -p $(SIGNOFF_CASE)
+	! TOP_NETLIST=$(SIGNOFF_CASE)/missing.v ENGINE_NETLIST=$(SIGNOFF_CASE)/missing.v $(MAKE) --no-print-directory signoff-checks \
+	  SIGNOFF_CHECKS=$(SIGNOFF_CASE)/checks SIGNOFF_OUT=$(SIGNOFF_CASE)/out SIGNOFF_CONFIGS=$(SIGNOFF_CASE)/missing \
+	  SIGNOFF_STAGE=missing > $(SIGNOFF_CASE)/run.log 2>&1
+	@for step in bump-sources signoff-lzm_engine signoff-lzm_top check-four-state check-scan-shift check-flat-timing-SS \
+	    check-flat-timing-FF $(foreach level,$(LEVELS),check-vt-mix-$(level) check-utilization-$(level) check-rules-$(level)) \
+	    check-top-drop; do \
+	  grep -qE "^  $$step +(PASS|FAIL|OPEN) " $(SIGNOFF_CASE)/run.log || { echo "FAIL check-signoff-cases: $$step not listed"; exit 1; }; \
+	done
+	grep -E "^  signoff-lzm_(engine|top) +FAIL " $(SIGNOFF_CASE)/run.log
+	grep -E "^make signoff: [0-9]+ steps failed" $(SIGNOFF_CASE)/run.log
 
 define newline
 

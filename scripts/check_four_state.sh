@@ -130,6 +130,7 @@ for level in "${levels[@]}"; do
   else
     echo "No $netlist, netlist not simulated"
     results+=("$(printf '%-11s %-8s %7s %8s %8s %10s' $level netlist - - - 'not run')")
+    failures+=("$level netlist: no $netlist, not simulated")
   fi
 done
 

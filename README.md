@@ -69,6 +69,13 @@ CHANGELOG, each with its figure:
   (32.44% VDD, 31.31% VSS in the southmost row near the middle of the die), while `signoff` ir passes on the same
   database at 2.22% and 2.39%; the cause was not found in the release run.
 - Paths through the register files, the power and the drop rest on the register files' typical-only views.
+- Release 1.0's commit `676429d` does not rebuild to its own top record. `make signoff` on a new clone of it into
+  an empty build folder (2026-12-22 21:23 to 2026-12-23 03:27 UTC, 6 h 04 min) gave the engine SIGNOFF PASS (29
+  checks) at setup +5.3 ps at SS and hold +5.1 ps at FF, where the table above gives +6.4 and +4.3, and the top
+  SIGNOFF FAIL on the check `record` alone (wire length 450,770 um against the recorded 440,970 um, 8,820 allowed;
+  setup +6.3 ps at SS, hold +13.1 ps at FF); `make signoff` then stopped at that level, so no own check ran. The
+  table's figures come from the release build, which was made in steps (engine at `1a4f288`, top rebuilt from its
+  floorplan at `853cca1`), not from one `make signoff` of the release commit.
 
 ## RTL freeze
 

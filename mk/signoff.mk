@@ -83,7 +83,8 @@ signoff-checks:
 # database stage and netlists that do not exist. The run must go on past each failing step, list
 # all fourteen steps and end in failure.
 SIGNOFF_CASE := build/checks/signoff_case
-check-signoff-cases:
+# It runs the four-state check, which shares its work folder with check-four-state, after it
+check-signoff-cases: check-four-state
 	@rm -rf $(SIGNOFF_CASE); mkdir -p $(SIGNOFF_CASE)
 	! TOP_NETLIST=$(SIGNOFF_CASE)/missing.v ENGINE_NETLIST=$(SIGNOFF_CASE)/missing.v $(MAKE) --no-print-directory signoff-checks \
 	  SIGNOFF_CHECKS=$(SIGNOFF_CASE)/checks SIGNOFF_OUT=$(SIGNOFF_CASE)/out SIGNOFF_CONFIGS=$(SIGNOFF_CASE)/missing \

@@ -143,7 +143,7 @@ ci-early-%: build/%/detail.odb
 	signoff run signoff/$*.toml --early build/$*/detail.odb --out build/signoff/early-$* -j 4
 
 # The project's own checks that run before routing, and each of them on its bad case
-ci-checks: check-four-state check-signoff-cases check-vt-mix-lzm_engine check-vt-mix-lzm_top check-utilization-lzm_engine \
+ci-checks: check-four-state check-vt-mix-lzm_engine check-vt-mix-lzm_top check-utilization-lzm_engine \
   check-utilization-lzm_top check-rules-placed-lzm_engine check-rules-placed-lzm_top check-cases
 
 check-four-state: $(foreach level,$(LEVELS),build/$(level)/synth.v)

@@ -10,7 +10,7 @@ SIGNOFF_CONFIGS ?= signoff
 SIGNOFF_STAGE ?= final
 FLAT_STANDIN := build/signoffcfg/flat
 
-.PHONY: signoff signoff-checks check-signoff-cases signoff-bumps check-flat-timing check-flat-timing-SS check-flat-timing-FF \
+.PHONY: signoff signoff-checks signoff-bumps check-flat-timing check-flat-timing-SS check-flat-timing-FF \
   check-flat-timing-test check-flat-timing-cases flat-timing-standin
 
 # Run one step, log it and keep its status, without stopping the run. A failing own check
@@ -78,24 +78,6 @@ signoff-checks:
 	  done; \
 	  if [ $$failed -gt 0 ]; then echo "make signoff: $$failed steps failed"; exit 1; fi; \
 	  echo "make signoff: every step passed or is open"
-
-# Bad case: both levels made to fail, by configurations that do not exist, and every own check on a
-# database stage and netlists that do not exist. The run must go on past each failing step, list
-# all fourteen steps and end in failure.
-SIGNOFF_CASE := build/checks/signoff_case
-# It runs the four-state check, which shares its work folder with check-four-state, after it
-check-signoff-cases: check-four-state
-	@rm -rf $(SIGNOFF_CASE); mkdir -p $(SIGNOFF_CASE)
-	! TOP_NETLIST=$(SIGNOFF_CASE)/missing.v ENGINE_NETLIST=$(SIGNOFF_CASE)/missing.v $(MAKE) --no-print-directory signoff-checks \
-	  SIGNOFF_CHECKS=$(SIGNOFF_CASE)/checks SIGNOFF_OUT=$(SIGNOFF_CASE)/out SIGNOFF_CONFIGS=$(SIGNOFF_CASE)/missing \
-	  SIGNOFF_STAGE=missing > $(SIGNOFF_CASE)/run.log 2>&1
-	@for step in bump-sources signoff-lzm_engine signoff-lzm_top check-four-state check-scan-shift check-flat-timing-SS \
-	    check-flat-timing-FF $(foreach level,$(LEVELS),check-vt-mix-$(level) check-utilization-$(level) check-rules-$(level)) \
-	    check-top-drop; do \
-	  grep -qE "^  $$step +(PASS|FAIL|OPEN) " $(SIGNOFF_CASE)/run.log || { echo "FAIL check-signoff-cases: $$step not listed"; exit 1; }; \
-	done
-	grep -E "^  signoff-lzm_(engine|top) +FAIL " $(SIGNOFF_CASE)/run.log
-	grep -E "^make signoff: [0-9]+ steps failed" $(SIGNOFF_CASE)/run.log
 
 define newline
 

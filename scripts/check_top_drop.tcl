@@ -10,9 +10,24 @@ run_check check_top_drop {
   set out build/checks/top_drop
   file mkdir $out
 
-  # Read the cell libraries for the session's units, then the database
-  foreach file [cell_libraries TT] { read_liberty $file }
+  # Read a library of the kit's units without cells, then the database
+  # analyze_power_grid adds the timer's own power of every cell with a Liberty view to the power
+  # set below, at default activity and without clocks. With the cell libraries read, the cells of
+  # the placed top drew 1.5 A that the check never gave them, most of it under the input pins.
+  set units_lib $out/units.lib
+  set handle [open $units_lib w]
+  puts $handle "library (check_top_drop_units) {"
+  puts $handle "  capacitive_load_unit (1, ff);"
+  puts $handle "  current_unit : \"1mA\";"
+  puts $handle "  leakage_power_unit : \"1pW\";"
+  puts $handle "  pulling_resistance_unit : \"1kohm\";"
+  puts $handle "  time_unit : \"1ps\";"
+  puts $handle "  voltage_unit : \"1V\";"
+  puts $handle "}"
+  close $handle
+  read_liberty $units_lib
   set block [open_check_database]
+  if {[llength [get_lib_cells -quiet *]]} { error "the session holds Liberty cells, whose own power the analysis would add" }
   if {$level ne "lzm_top"} { error "$database holds $level, the check is for lzm_top" }
   set tech [ord::get_db_tech]
 
@@ -148,6 +163,22 @@ run_check check_top_drop {
     if {$inside} { puts "Left $inside rows inside the engines to the engine's own run" }
     if {[llength $unknown]} { error "[llength $unknown] instances of $power_file are not in $database, first [lindex $unknown 0]" }
     puts [format "Cell power: %.2f mW over %d instances from %s" $cell_mw [dict size $cell_power] $power_file]
+  } elseif {[info exists env(CELL_MW)] && $env(CELL_MW) ne ""} {
+    # Spread a study's cell power evenly over the cells with signal pins
+    if {![string is double -strict $env(CELL_MW)] || $env(CELL_MW) <= 0} { error "CELL_MW=$env(CELL_MW) is not a power in mW" }
+    set cells {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isCore]} continue
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK}} { lappend cells [$inst getName]; break }
+      }
+    }
+    if {[llength $cells] == 0} { error "CELL_MW is set, but $database holds no standard cells" }
+    set each [expr {$env(CELL_MW) / [llength $cells]}]
+    foreach name $cells { dict set cell_power $name $each }
+    set cell_mw $env(CELL_MW)
+    puts [format "Cell power: CELL_MW=%s spread over %d cells, %.3f uW each" $env(CELL_MW) [llength $cells] [expr {1000.0 * $each}]]
   } else {
     puts "Cell power: none, since a $stage database has no signoff power run"
   }
@@ -233,9 +264,8 @@ run_check check_top_drop {
     analyze_power_grid -net $net -vsrc $out/$net.vsrc -voltage_file $out/$net.voltage.csv -allow_reuse
 
     # Find the worst terminal of an instance that draws current. With sinks alone, no node of a
-    # resistive network can drop more than the worst sink, so a node that does is an error of the
-    # solver. Such nodes have been seen on cells with no load under the engines' middles, and
-    # they are counted and shown but not judged.
+    # resistive network can drop more than the worst sink, so a terminal without load that reads
+    # over 0.01 mV more shows a current that the check did not set, and fails the check.
     set handle [open $out/$net.voltage.csv]
     gets $handle
     set worst -1.0
@@ -268,14 +298,14 @@ run_check check_top_drop {
       [format "%.2f%% at %s" [expr {100.0 * $engine_worst / $supply}] $engine_where]]
     set over {}
     foreach item $unloaded {
-      if {[lindex $item 0] > $worst} { lappend over $item }
+      if {[lindex $item 0] > $worst + 1e-5} { lappend over $item }
     }
     set over [lsort -real -decreasing -index 0 $over]
     if {[llength $over]} {
       lassign [lindex $over 0] drop name x y
-      puts [format "%s: %d of %d terminals without load read more than the worst load, up to %.2f mV at %s (%.3f, %.3f), not judged" \
-        $net [llength $over] [llength $unloaded] [expr {1000.0 * $drop}] $name $x $y]
-      lappend rows [list "$net unloaded over the worst" [llength $over] [format "of %d, not judged" [llength $unloaded]]]
+      lappend rows [list "$net unloaded over the worst" [llength $over] [format "of %d terminals" [llength $unloaded]]]
+      lappend failures [format "%s: %d terminals without load read more than the worst load, up to %.2f mV at %s (%.3f, %.3f)" \
+        $net [llength $over] [expr {1000.0 * $drop}] $name $x $y]
     }
     if {$worst_pct > $limit_pct} {
       lappend failures [format "%s drop %.2f mV (%.2f%%) at %s, limit %.1f%% of %.1f V" $net $worst_mv $worst_pct $where $limit_pct $supply]

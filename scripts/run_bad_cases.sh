@@ -21,6 +21,8 @@ clock_on_m3.tcl         check_rules      lzm_top    - clock layers: 1 violations
 flat_timing_foreign.spef check_flat_timing lzm_top  - drivers have no parasitics
 handoff_lib_missing.txt handoff_manifest lzm_top    - missing in build/checks/cases/handoff: lzm_top/lzm_top_FF.lib
 ground_one_column.tcl   check_top_drop   lzm_top    - VSS drop
+south_rail_unfed.tcl    check_top_drop   lzm_top    - VSS drop
+cell_libraries_read.tcl check_top_drop   lzm_top    - VDD drop
 "
 
 failures=()
@@ -61,12 +63,13 @@ while read -r file check level placed expected; do
       TOP_SPEF=$cases/$file ENGINE_SPEF=$cases/$file \
       timeout 1800 sta -no_splash -no_init -threads 4 -exit scripts/$check.tcl >> $log 2>&1
   elif [ $check = check_top_drop ]; then
-    # Load each engine with the closure build's power, since a placed top has no power run
+    # Load each engine with the closure build's power and the cells with the release top's, since a
+    # placed top has no power run
     if [ ! -r build/$level/detail.odb ]; then
       failures+=("$case_name: no build/$level/detail.odb")
       continue
     fi
-    LEVEL=$level STAGE=detail ENGINE_MW=151.0 CASE=$cases/$file \
+    LEVEL=$level STAGE=detail ENGINE_MW=151.0 CELL_MW=16.9 CASE=$cases/$file \
       timeout 1800 openroad -no_init -threads 4 -exit scripts/$check.tcl > $log 2>&1
   else
     if [ ! -r build/$level/detail.odb ]; then

@@ -40,7 +40,7 @@ stage_check = $(if $(filter build/%,$@),scripts/stage_digest.py build/$(1)/$(2).
 # Visit every stage output on every run, so that its digest and not its date decides
 STAGE_OUTPUTS := $(foreach level,$(LEVELS),$(addprefix build/$(level)/,synth.v floorplan.odb place.odb detail.odb \
   reports/placed_timing.rpt reports/final.png)) \
-  $(addprefix build/lzm_engine/,cts.odb global_route.odb route.odb $(foreach corner,SS TT FF,lzm_engine_$(corner).lib))
+  $(addprefix build/lzm_engine/,cts.odb global_route.odb route_trunk.odb route_clipped.guide route.odb $(foreach corner,SS TT FF,lzm_engine_$(corner).lib))
 
 COMMON := flow/settings.tcl flow/common.tcl
 RULES := flow/rules.tcl
@@ -94,13 +94,18 @@ lzm_engine-cts: build/lzm_engine/cts.odb
 lzm_engine-global_route: build/lzm_engine/global_route.odb
 lzm_engine-route: build/lzm_engine/route.odb
 
-build/lzm_engine/cts.odb: build/lzm_engine/detail.odb flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
+build/lzm_engine/cts.odb: build/lzm_engine/detail.odb flow/cts.tcl flow/mirror.tcl flow/mirror_session.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
 	$(call run_step,lzm_engine,cts,LEVEL=lzm_engine $(OPENROAD) flow/cts.tcl)
 
 build/lzm_engine/global_route.odb: build/lzm_engine/cts.odb flow/global_route.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
 	$(call run_step,lzm_engine,global_route,LEVEL=lzm_engine $(OPENROAD) flow/global_route.tcl)
 
-build/lzm_engine/route.odb: build/lzm_engine/global_route.odb flow/route.tcl flow/trunk_guides.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
+build/lzm_engine/route_trunk.odb build/lzm_engine/route_clipped.guide &: build/lzm_engine/global_route.odb flow/route_trunk.tcl flow/route_trunk_again.tcl \
+  flow/trunk_guides.tcl flow/trunk_route.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
+	$(call run_step,lzm_engine,route_trunk,LEVEL=lzm_engine $(OPENROAD) flow/route_trunk.tcl,build/lzm_engine/route_trunk.odb build/lzm_engine/route_clipped.guide)
+
+build/lzm_engine/route.odb: build/lzm_engine/route_trunk.odb build/lzm_engine/route_clipped.guide flow/route.tcl flow/trunk_guides.tcl \
+  flow/trunk_route.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
 	$(call run_step,lzm_engine,route,LEVEL=lzm_engine $(OPENROAD) flow/route.tcl)
 
 # Picture of a level's routed layout
@@ -166,7 +171,8 @@ check-cases: build/lzm_engine/detail.odb build/lzm_top/detail.odb
 	scripts/run_bad_cases.sh
 
 # Supply drop of the top with the engines fed along their pins. Before the final database there
-# is no power run, so give the engine's power: make check-top-drop STAGE=floorplan ENGINE_MW=151.0
+# is no power run, so give the engine's power and, on a placed top, the cells' power in all:
+# make check-top-drop STAGE=detail ENGINE_MW=151.0 CELL_MW=16.9
 check-top-drop: build/lzm_top/$(STAGE).odb
 	LEVEL=lzm_top STAGE=$(STAGE) $(OPENROAD) scripts/check_top_drop.tcl
 

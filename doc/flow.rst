@@ -436,6 +436,12 @@ and splits evenly east and west:
    ends, length and inversions stay. On the closure build the four chains
    ran through 115 to 147 leaves each, so 542 links cross between leaves.
 
+After the repair the stage legalizes and mirrors cells for wire length.
+The mirroring runs in a new session on the saved legalized database
+(``flow/mirror.tcl``), and its orientations are taken back into the tree
+stage's session. The top's tree stage does the same (section Rebuilds,
+under repeatability).
+
 Top clock tree and routing
 --------------------------
 
@@ -545,19 +551,49 @@ threshold implant. The engine clock pin is on M6 at the middle of the
 engine's south edge, so the way from the clock port to each engine can stay
 on M6 and M7 to the pin.
 
-Before routing in detail, ``flow/route.tcl`` cuts the guides of the trunk
-clock nets (the nets that ``clock_trunk_nets`` lists) below the bottom
-clock layer down to the cells they connect, with the procedures in
-``flow/trunk_guides.tcl``, and reads them from ``route_clipped.guide``. The
-global router leaves guides on every layer from the pin up in each pin's
-gcell, and the detailed router jogged on M2 to M4 there, outside the cell.
-Each cell keeps a stack on M2 to M4 half a wire inside its box and a
-landing on the bottom clock layer over it, and a hop that the global route
-made below the clock layers is moved onto the clock layer of its direction.
-Note that the detailed router charges for leaving a guide only in its first
-iterations, so the cut guides steer it but do not bind it. A net whose cut
-guides would fall apart keeps its global-route guides, and the log names
-it. After routing, the stage runs ``scripts/check_rules.tcl`` on
+Trunk clock routing
+~~~~~~~~~~~~~~~~~~~
+
+The trunk clock nets are routed in detail before every other net, so that
+they leave their cells only as via stacks. They are the nets that
+``clock_trunk_nets`` lists: at the top every net from ``clk`` to an engine
+clock pin, and in the engine every clock net that clocks no register or
+macro. A net that feeds only clock gates counts as trunk, as in the rule
+check. ``flow/route_trunk.tcl`` works in this order:
+
+#. It cuts the trunk nets' guides below the bottom clock layer down to the
+   cells they connect (``flow/trunk_guides.tcl``) and writes
+   ``route_clipped.guide``. Each cell keeps a stack on M2 to M4 half a wire
+   inside its box, the first layer over the whole cell one gcell a box, and
+   a landing on the bottom clock layer. A hop that the global route made
+   below the clock layers moves onto the clock layer of its direction.
+#. It routes the trunk nets alone (``flow/trunk_route.tcl``). Every other
+   signal net is set aside as special, and the layers from M2 up to the
+   bottom clock layer (M2 to M4 in the engine, M2 to M5 at the top) are
+   blocked outside the trunk cells and pins. The blockages keep each
+   layer's spacing from a cell, because the router keeps that spacing from a
+   blockage too. A thin blockage also runs along every cell edge that lies
+   within a wire and two spacings of another open cell, so that no wire
+   crosses from one cell into the next.
+#. A net that still leaves its own cells below the clock layers, for example
+   on M4 inside another trunk net's open cell, is routed again in a second
+   session (``flow/route_trunk_again.tcl``). There only the listed nets'
+   cells are open and the other trunk nets are held.
+
+``flow/route.tcl`` then holds the trunk nets while every other net is
+routed. Each trunk wire is copied to an unattached wire and drawn as
+special wires, which the router keeps and routes around, and its net is set
+special. After detailed routing the nets get their wires back. The signal
+routing runs in a session of its own, because a second ``detailed_route``
+in the session of the trunk pass stopped on ``DRT-0218``, with the other
+nets' pins outside their guides. The timing ECO holds the trunk nets in the
+same way. A trunk net on a new or changed cell is routed again with the
+other nets on its cut guides, and a trunk net on a neighbouring cell keeps
+its wire. While held, a trunk wire carries no non-default rule, so the
+signal wires beside it keep the kit's spacing rather than the clock rule's
+double spacing.
+
+After routing, ``flow/route.tcl`` runs ``scripts/check_rules.tcl`` on
 ``route_unfilled.odb`` and copies its rule (a) lines into the log.
 
 Timing ECO
@@ -714,9 +750,13 @@ Flow
      - ``flow/global_route.tcl`` (engine) or ``flow/global_route_top.tcl``,
        then at the top ``flow/clock_guides_top.tcl``
      - ``global_route.odb``, ``route.guide``, ``reports/congestion.rpt``
+   * - Trunk clock routing
+     - ``flow/route_trunk.tcl``, with ``trunk_guides.tcl``, ``trunk_route.tcl``
+       and ``route_trunk_again.tcl``
+     - ``route_clipped.guide``, ``route_trunk.odb``, ``reports/route_trunk_drc.rpt``
    * - Detailed routing and fill
-     - ``flow/route.tcl``, with ``trunk_guides.tcl``
-     - ``route_clipped.guide``, ``route.odb``, ``reports/route_drc.rpt``
+     - ``flow/route.tcl``, with ``trunk_route.tcl``
+     - ``route.odb``, ``reports/route_drc.rpt``
    * - Timing ECO
      - ``flow/extract.tcl`` (``route.spef``), then ``flow/eco.tcl``
      - ``eco.odb``, ``reports/eco_drc.rpt``
@@ -923,3 +963,30 @@ only, after the floorplan, which copies ``floorplan.odb``.
 In the third case the date-based Makefile that came before reported
 ``Nothing to be done for 'lzm_engine-floorplan'``, because the restored
 databases were newer than the changed script.
+
+Repeatability
+~~~~~~~~~~~~~
+
+The threads are pinned (four a stage, eight in detailed routing), and a
+stage that gets the same inputs is meant to write the same database. Two
+builds of commit ``676429d`` side by side on one machine, in two checkouts
+at different paths, wrote the same ``synth.v``, ``floorplan.odb``,
+``place.odb`` and ``detail.odb`` byte for byte, and parted at the engine's
+tree stage. From the same legalized placement (HPWL 309,749.8 um),
+``optimize_mirroring`` mirrored 11,824 cells in one build and 11,823 in the
+other. Two more builds with address randomization off (``setarch -R``)
+split the same way. Four new sessions that read the saved database before
+the mirroring all mirrored 11,823 cells, with one or four threads. In a
+session that has repaired timing on several threads, the new cells lie in
+memory in an order that changes from run to run, and the mirroring depends
+on it. Both tree stages therefore mirror in a session of their own. Two engine
+tree stages from one detailed placement, with address randomization off as
+in the pair that split, then wrote the same ``cts.odb``.
+
+The stages after the tree were not run twice from the same input, so
+whether global routing, detailed routing and the ECO repeat is not known.
+Release 1.0's engine and a later build of the same scripts differed by that
+one cell at the tree stage and onwards by much more: setup before the ECO
+at -22.5 and -20.5 ps, and after the Vt swaps +6.4 and +5.3 ps at SS, with
+hold at FF +4.3 and +5.1 ps. The top built on the second engine missed its
+recorded wire length by 9,800 um (450,770 against 440,970 um).

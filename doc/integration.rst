@@ -154,8 +154,13 @@ along the edge from the south-west corner.
        ``s_axis_tdata[255:0]`` (bit 0 at 362.75, bit 255 at 502.00)
    * - South
      - M5
-     - x 502.76, 503.77
-     - ``rst_n``, ``clk``
+     - x 502.76
+     - ``rst_n``
+   * - South
+     - M7
+     - x 503.95 (track 7874, clear of the reserved tracks and the supply
+       straps)
+     - ``clk``
    * - North
      - M5
      - x 43.45 to 172.48

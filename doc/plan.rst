@@ -552,7 +552,8 @@ about 7.6 um between the macros and the engine for the read side.
      - Pins
    * - South
      - centre, 325 to 485 um
-     - ``s_axis_*``, then ``rst_n`` and ``clk`` at 485 um
+     - ``s_axis_*``, then ``rst_n`` and ``clk`` at 485 um, ``clk`` on M7 so
+       that the clock starts on its own layers
    * - North
      - over engine ``k``, at the same offsets as its token pins
      - ``tokK_ready``, ``tokK_valid``, ``tokK_last``, ``tokK_data``

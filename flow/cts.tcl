@@ -236,7 +236,8 @@ repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $cts_max_util
 
 # Legalize the repair and connect the supplies of new cells
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells cts
 check_placement -verbose
 global_connect
 

@@ -22,9 +22,6 @@ foreach vt {L R SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75
 
 load_stage route {SS FF}
 source flow/rules.tcl
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
@@ -44,6 +41,14 @@ proc report_slack {label} {
 # The SPEF comes from a session of its own (flow/extract.tcl), since extraction drops the router's
 # patches from the database it runs on: the detailed router then found over a million markers.
 foreach corner {SS FF} { read_spef -corner $corner $build_dir/route.spef }
+
+# Read the constraints for the built tree once the parasitics are in
+# Their port delays count from the register whose clock arrives nearest the mean when they are
+# read. Read before the parasitics, as here until release 1.0, that register was chosen on
+# unannotated wires, which a session that reads the parasitics first does not choose.
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
 report_slack before
 
 # Record every cell's master and location, to find what the repair adds, resizes or moves
@@ -270,6 +275,9 @@ foreach inst $changed {
 # A cell that only changed its Vt keeps its footprint and pins, so its nets keep their guides. Of
 # a neighbour only the small nets get new guides.
 proc footprint {master} { regsub {_ASAP7_75t_(SL|L|R)$} $master {} }
+# A neighbour's trunk clock net keeps its wire, which stays inside the net's own cells
+set trunk_names [dict create]
+foreach net [clock_trunk_nets] { dict set trunk_names [$net getName] 1 }
 set dirty [dict create]
 foreach inst [concat $changed $neighbours] {
   set name [$inst getName]
@@ -280,6 +288,7 @@ foreach inst [concat $changed $neighbours] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     if {$inst ni $changed && [llength [$net getITerms]] + [llength [$net getBTerms]] > $neighbour_max_pins} continue
+    if {$inst ni $changed && [dict exists $trunk_names [$net getName]]} continue
     dict set dirty [$net getName] $net
   }
 }
@@ -299,6 +308,19 @@ dict for {name net} $dirty {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
+# Hold the trunk nets that kept their wires, so that the router keeps them where the route stage
+# put them. A trunk net on a new or changed cell is routed again with the other nets on its cut
+# guides, since a second detailed_route in one session found the other nets' pins outside their
+# guides (DRT-0218).
+source flow/trunk_guides.tcl
+source flow/trunk_route.tcl
+write_guides $build_dir/eco.guide
+clip_trunk_guides $build_dir/eco.guide $build_dir/eco_clipped.guide
+set trunk_nets [lmap net [clock_trunk_nets] {expr {[llength [terminal_boxes $net]] >= 2 ? $net : [continue]}}]
+set stale_trunk [lmap net $trunk_nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+puts "Trunk nets routed again with the other nets: [llength $stale_trunk][expr {[llength $stale_trunk] ? " ([join $stale_trunk {, }])" : ""}]"
+set held [hold_trunk_nets [lmap net $trunk_nets {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
+
 # Take up every other signal wire too, and route all nets in detail on their guides. With the
 # other nets keeping their wires, the detailed router did not move them: on the engine of 5b8ea76
 # it stalled at 909 markers, and at 468 with only small nets of the neighbours routed again, in
@@ -307,6 +329,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
 }
+
+read_guides $build_dir/eco_clipped.guide
 
 # Route in detail
 # A pin left without an access point stops the router (DRT-1231): its net's wires are taken off too
@@ -345,6 +369,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
 set_thread_count $threads
+release_trunk_nets $held
 
 # Fill again and connect the supplies of the fill
 filler_placement $fill_cells

@@ -7,9 +7,6 @@ set eco_setup_margin 5
 
 load_stage eco {SS FF}
 source flow/rules.tcl
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Worst and total slack of each check at each corner
@@ -25,6 +22,11 @@ proc report_slack {label} {
 # Read the parasitics of the ECO's routes
 if {![file readable $build_dir/eco.spef]} { error "no $build_dir/eco.spef from the ECO" }
 foreach corner {SS FF} { read_spef -corner $corner $build_dir/eco.spef }
+
+# Read the constraints for the built tree once the parasitics are in, as the ECO does
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
 report_slack before
 
 # Repair setup by Vt swaps alone, which keep every cell's footprint and pins, so no wire changes.

@@ -104,7 +104,17 @@ source flow/scan_swap.tcl
 set stream [concat s_axis_tvalid s_axis_tready s_axis_tlast [port_names s_axis_tdest*] [port_names s_axis_tkeep*] [port_names s_axis_tdata*]]
 set centre [expr {$die_width / 2}]
 place_pin_row [concat $stream] south [expr {$centre - 80}] [expr {$centre + 80}]
-place_pin_row {rst_n clk} south [expr {$centre + 80}] [expr {$centre + 82}]
+place_pin_row {rst_n} south [expr {$centre + 80}] [expr {$centre + 81}]
+
+# Put the clock pin on M7, on a track 4n+2, which is neither reserved (4n) nor a supply strap's
+# (4n+1 and 4n+3), so that the clock starts on its own layers. On M5 the trunk left the pin by
+# jogs of up to 1 um on M4 and M5 beside it.
+set clock_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+set clock_index 0
+while {[lindex $clock_tracks $clock_index] < ($centre + 81.5) * $database_units || $clock_index % 4 != 2} { incr clock_index }
+set clock_x [expr {[lindex $clock_tracks $clock_index] / double($database_units)}]
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0.096] -pin_size {0.032 0.192}
+puts "Clock pin on M7 track $clock_index at x $clock_x"
 
 # Token streams on the north edge, each over its engine's token pins
 dict for {index x} $engine_x {

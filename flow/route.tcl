@@ -7,7 +7,7 @@ set fill_cells {}
 foreach vt {L R SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
 set route_threads 8
 
-load_stage global_route {SS FF}
+load_stage route_trunk {SS FF}
 source flow/rules.tcl
 set ::clock_tree_built 1
 read_flow_constraints
@@ -15,16 +15,16 @@ set_propagated_clock [all_clocks]
 set reports $build_dir/reports
 file mkdir $reports
 
-# Cut the trunk clock nets' guides below the clock layers to their pins' cells
-# The global route leaves guides on every layer from the pin up in each pin's gcell, and the router
-# jogged on M2 to M4 there outside the cell. The cut makes the wire rise as a via stack over the cell.
+# Hold the trunk nets, which flow/route_trunk.tcl routed alone, while every other net is routed
 source flow/trunk_guides.tcl
-clip_trunk_guides $build_dir/route.guide $build_dir/route_clipped.guide
-read_guides $build_dir/route_clipped.guide
+source flow/trunk_route.tcl
+set held [hold_trunk_nets [lmap net [clock_trunk_nets] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
 
-# Route in detail, on more threads than the other stages because it takes most of the time
+# Route the other nets in detail, on more threads than the other stages because it takes most of the time
 set_thread_count $route_threads
+read_guides $build_dir/route_clipped.guide
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+release_trunk_nets $held
 
 # Keep the routes before the fill, so that a failure there costs no routing
 save_stage route_unfilled

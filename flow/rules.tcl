@@ -66,7 +66,10 @@ proc clock_trunk_nets {} {
     if {[$net getSigType] ne "CLOCK"} continue
     set leaf 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock] || [$iterm isClocked])} { set leaf 1 }
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      # A clock gate's clock pin passes the clock on, so a net that feeds only gates is trunk
+      if {[$master isBlock] || ([$iterm isClocked] && ![string match ICG* [$master getName]])} { set leaf 1 }
     }
     if {!$leaf} { lappend found $net }
   }

@@ -187,8 +187,22 @@ proc clip_trunk_guides {input output} {
 
     # Stack each cell's layers between the first and the bottom clock layer over the cell, half a
     # wire inside it, since row edges lie on M2 and M4 tracks and a wire there reaches into the next row
+    # The first layer covers the whole cell, one gcell a box: with the global route's gcell alone,
+    # a clock load whose pin spans two gcells had its pin access outside the guide when the trunk
+    # nets routed first had taken the access points inside it (DRT-0218).
+    set first_layer [[$tech findRoutingLayer 1] getName]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
     foreach terminal $stacked {
       lassign $terminal tx0 ty0 tx1 ty1
+      foreach gx0 $grid_x gx1 [concat [lrange $grid_x 1 end] [expr {[lindex $grid_x end] + $gcell_width}]] {
+        if {$gx1 <= $tx0 || $gx0 >= $tx1} continue
+        foreach gy0 $grid_y gy1 [concat [lrange $grid_y 1 end] [expr {[lindex $grid_y end] + $gcell_height}]] {
+          if {$gy1 <= $ty0 || $gy0 >= $ty1} continue
+          set piece "[expr {max($tx0, $gx0)}] [expr {max($ty0, $gy0)}] [expr {min($tx1, $gx1)}] [expr {min($ty1, $gy1)}] $first_layer"
+          if {$piece ni $lower} { lappend lower $piece }
+        }
+      }
       for {set layer_level 2} {$layer_level < $bottom_level} {incr layer_level} {
         set layer [$tech findRoutingLayer $layer_level]
         set inset [expr {[$layer getWidth] / 2}]

@@ -7,7 +7,7 @@ HANDOFF_VIEWS := final.gds final.lef $(foreach corner,$(CORNERS),final_$(corner)
 
 .PHONY: lzm_top-cts lzm_top-global_route lzm_top-route $(foreach level,$(LEVELS),$(level)-eco) handoff $(foreach level,$(LEVELS),$(level)-final $(level)-gds $(level)-views)
 
-STAGE_OUTPUTS += $(addprefix build/lzm_top/,cts.odb global_route.odb signal.guide route.guide route.odb) \
+STAGE_OUTPUTS += $(addprefix build/lzm_top/,cts.odb global_route.odb signal.guide route.guide route_trunk.odb route_clipped.guide route.odb) \
   $(foreach level,$(LEVELS),$(addprefix build/$(level)/,route.spef eco.odb eco_vt.odb $(FINAL_OUTPUTS) final.gds \
   $(foreach corner,$(CORNERS),final_$(corner).lib)))
 
@@ -18,7 +18,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/final.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-views: build/$(level)/final.lef $(foreach corner,$(CORNERS),build/$(level)/final_$(corner).lib)))
 
-build/lzm_top/cts.odb: build/lzm_top/detail.odb flow/cts_top.tcl flow/clock_balance.tcl flow/clock_balance_top.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc $(ENGINE_VIEWS)
+build/lzm_top/cts.odb: build/lzm_top/detail.odb flow/cts_top.tcl flow/mirror.tcl flow/mirror_session.tcl flow/clock_balance.tcl flow/clock_balance_top.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc $(ENGINE_VIEWS)
 	$(call run_step,lzm_top,cts,LEVEL=lzm_top $(OPENROAD) flow/cts_top.tcl)
 	@grep -E "^(balanced|Clock buffers:|before repair|after repair)" build/lzm_top/logs/cts.log
 
@@ -32,7 +32,12 @@ build/lzm_top/route.guide: build/lzm_top/global_route.odb build/lzm_top/signal.g
 	$(call run_step,lzm_top,clock_guides,LEVEL=lzm_top $(OPENROAD) flow/clock_guides_top.tcl)
 	@grep -E "^Wrote .*route.guide" build/lzm_top/logs/clock_guides.log
 
-build/lzm_top/route.odb: build/lzm_top/global_route.odb build/lzm_top/route.guide flow/route.tcl flow/trunk_guides.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc
+build/lzm_top/route_trunk.odb build/lzm_top/route_clipped.guide &: build/lzm_top/global_route.odb build/lzm_top/route.guide \
+  flow/route_trunk.tcl flow/route_trunk_again.tcl flow/trunk_guides.tcl flow/trunk_route.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc
+	$(call run_step,lzm_top,route_trunk,LEVEL=lzm_top $(OPENROAD) flow/route_trunk.tcl,build/lzm_top/route_trunk.odb build/lzm_top/route_clipped.guide)
+
+build/lzm_top/route.odb: build/lzm_top/route_trunk.odb build/lzm_top/route_clipped.guide flow/route.tcl flow/trunk_guides.tcl \
+  flow/trunk_route.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc
 	$(call run_step,lzm_top,route,LEVEL=lzm_top $(OPENROAD) flow/route.tcl)
 
 # Timing ECO on each routed level: repair on extracted parasitics, route the changed nets again
@@ -43,11 +48,11 @@ build/%/route.spef: build/%/route.odb flow/extract.tcl $(COMMON)
 
 # The top's ECO runs flow/eco.tcl through flow/eco_top.tcl, which keeps its setup repair from
 # removing buffers; flow/eco.tcl stays as the signed-off engine's ECO ran it
-build/lzm_top/eco.odb: build/lzm_top/route.odb build/lzm_top/route.spef flow/eco.tcl flow/eco_top.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc
+build/lzm_top/eco.odb: build/lzm_top/route.odb build/lzm_top/route.spef flow/eco.tcl flow/eco_top.tcl flow/trunk_guides.tcl flow/trunk_route.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc
 	$(call run_step,lzm_top,eco,LEVEL=lzm_top $(OPENROAD) flow/eco_top.tcl)
 	@grep -E "^(ECO cells|before|after) " build/lzm_top/logs/eco.log
 
-build/%/eco.odb: build/%/route.odb build/%/route.spef flow/eco.tcl $(RULES) $(COMMON) constraints/%_func.sdc
+build/%/eco.odb: build/%/route.odb build/%/route.spef flow/eco.tcl flow/trunk_guides.tcl flow/trunk_route.tcl $(RULES) $(COMMON) constraints/%_func.sdc
 	$(call run_step,$*,eco,LEVEL=$* $(OPENROAD) flow/eco.tcl)
 	@grep -E "^(ECO cells|before|after) " build/$*/logs/eco.log
 

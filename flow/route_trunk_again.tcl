@@ -1,0 +1,28 @@
+# Trunk clock routing, later round
+
+source flow/common.tcl
+set route_threads 8
+
+load_stage route_trunk {SS FF}
+source flow/rules.tcl
+source flow/trunk_guides.tcl
+source flow/trunk_route.tcl
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# Take up the listed nets and hold every other trunk net
+set handle [open $::env(TRUNK_NETS)]
+set nets [lmap name [split [string trim [read $handle]] \n] {$block findNet $name}]
+close $handle
+if {"NULL" in $nets} { error "$::env(TRUNK_NETS) names a net that is not in the database" }
+foreach net $nets { odb::dbWire_destroy [$net getWire] }
+set held [hold_trunk_nets [lmap net [clock_trunk_nets] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
+
+# Route the listed nets alone with only their own cells open
+set_thread_count $route_threads
+route_trunk_alone $nets $build_dir/route_clipped.guide $reports/route_trunk_again_drc.rpt
+release_trunk_nets $held
+set outside [trunk_nets_outside [lmap net [clock_trunk_nets] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
+write_db $build_dir/route_trunk_again.odb
+puts "Trunk round written: [llength $outside] nets outside their own cells: [join [lmap net $outside {$net getName}]]"

@@ -1,0 +1,246 @@
+# Trunk clock nets routed alone and held
+
+suppress_message ODB 62
+
+# Rectangles of the outline outside the given boxes, in bands between the boxes' y edges
+proc outline_outside {boxes} {
+  set outline [[ord::get_db_block] getDieArea]
+  set edges [list [$outline yMin] [$outline yMax]]
+  foreach box $boxes { lappend edges [lindex $box 1] [lindex $box 3] }
+  set edges [lsort -integer -unique $edges]
+  set rectangles {}
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    if {$y0 < [$outline yMin] || $y1 > [$outline yMax]} continue
+    set covered {}
+    foreach box $boxes {
+      lassign $box x0 by0 x1 by1
+      if {$by0 <= $y0 && $by1 >= $y1} { lappend covered [list $x0 $x1] }
+    }
+    set x [$outline xMin]
+    foreach span [lsort -integer -index 0 $covered] {
+      lassign $span x0 x1
+      if {$x0 > $x} { lappend rectangles [list $x $y0 $x0 $y1] }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$outline xMax]} { lappend rectangles [list $x $y0 [$outline xMax] $y1] }
+  }
+  return $rectangles
+}
+
+# Block the layers between the first routing layer and the clock layers outside the trunk nets'
+# cells and pins, so that the trunk leaves a cell only as a via stack over it
+proc block_below_clock_layers {nets} {
+  global clock_layers level
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set bottom_level [[$tech findLayer [lindex $clock_layers($level) 0]] getRoutingLevel]
+  set openings {}
+  foreach net $nets {
+    foreach terminal [terminal_boxes $net] { lappend openings [lrange $terminal 0 3] }
+  }
+  set openings [lsort -unique $openings]
+
+  # Keep each layer's spacing between the blockages and the openings, since the router keeps it
+  # from a blockage too: flush with the cell, a wire inside it broke spacing to the blockage
+  set blockages {}
+  for {set layer_level 2} {$layer_level < $bottom_level} {incr layer_level} {
+    set layer [$tech findRoutingLayer $layer_level]
+    set spacing [$layer getSpacing]
+    set bloated [lmap box $openings {
+      lassign $box x0 y0 x1 y1
+      list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]
+    }]
+    set rectangles [outline_outside $bloated]
+
+    # Draw a thin blockage on each edge of a cell where another open cell lies closer than a wire
+    # and its spacing on both sides, so that no wire runs from one cell into the next or between
+    # them: the rule allows a wire inside one connected cell, and in the first trials 49 of 63
+    # such segments were M3 jogs across the row edge between two stacked clock cells
+    set reach [expr {2 * $spacing + [$layer getWidth]}]
+    foreach box $openings {
+      lassign $box x0 y0 x1 y1
+      set edges [list [list $x0 $y0 [expr {$x0 + 2}] $y1] [list [expr {$x1 - 2}] $y0 $x1 $y1] \
+        [list $x0 $y0 $x1 [expr {$y0 + 2}]] [list $x0 [expr {$y1 - 2}] $x1 $y1]]
+      foreach other $openings {
+        if {$other eq $box} continue
+        lassign $other ox0 oy0 ox1 oy1
+        set ox0 [expr {$ox0 - $reach}]
+        set oy0 [expr {$oy0 - $reach}]
+        set ox1 [expr {$ox1 + $reach}]
+        set oy1 [expr {$oy1 + $reach}]
+        foreach edge $edges {
+          lassign $edge ex0 ey0 ex1 ey1
+          set cx0 [expr {max($ex0, $ox0)}]
+          set cy0 [expr {max($ey0, $oy0)}]
+          set cx1 [expr {min($ex1, $ox1)}]
+          set cy1 [expr {min($ey1, $oy1)}]
+          if {$cx1 > $cx0 && $cy1 > $cy0} { lappend rectangles [list $cx0 $cy0 $cx1 $cy1] }
+        }
+      }
+    }
+    foreach rectangle [lsort -unique $rectangles] {
+      lappend blockages [odb::dbObstruction_create $block $layer {*}$rectangle]
+    }
+  }
+  puts "Trunk blockages: [llength $blockages] rectangles on [expr {$bottom_level - 2}] layers around [llength $openings] openings"
+  return $blockages
+}
+
+# Route the trunk nets in detail with every other signal net set aside as special, on their own
+# guides, inside the blockages
+proc route_trunk_alone {nets guide_file report} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach net $nets { dict set names [$net getName] 1 }
+
+  # Write the trunk nets' guides alone
+  set guides [read_guide_file $guide_file]
+  set trunk_guides [dict create]
+  dict for {name lines} $guides {
+    if {[dict exists $names $name]} { dict set trunk_guides $name $lines }
+  }
+  set trunk_file [file rootname $guide_file]_trunk.guide
+  write_guide_file $trunk_file $trunk_guides
+
+  # Set the other nets aside
+  set aside {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $names [$net getName]]} continue
+    $net setSpecial
+    lappend aside $net
+  }
+  set blockages [block_below_clock_layers $nets]
+  read_guides $trunk_file
+  # The markers against the blockages that stay after the first iterations cannot be mended, so
+  # half the router's iterations serve: 12 stayed from the 5th to the 64th in the first trial
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter 32
+
+  # Bring the other nets back
+  foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+  foreach net $aside { $net clearSpecial }
+  puts "Trunk nets routed alone: [dict size $trunk_guides] nets, [llength $aside] other nets set aside"
+}
+
+# Trunk nets with a wire below the clock layers outside every one of their own cells and pins
+proc trunk_nets_outside {nets} {
+  global clock_layers level
+  set outside {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} continue
+    set boxes [lmap terminal [terminal_boxes $net] {lrange $terminal 0 3}]
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "via" || [[lindex $shape 0] getName] in $clock_layers($level)} continue
+      lassign $shape - x0 y0 x1 y1
+      set inside 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 >= $bx0 && $y0 >= $by0 && $x1 <= $bx1 && $y1 <= $by1} { set inside 1; break }
+      }
+      if {!$inside} {
+        lappend outside $net
+        break
+      }
+    }
+  }
+  return $outside
+}
+
+# Shapes of a routed wire: segments and patches as {layer x0 y0 x1 y1}, vias as {via VIA x y}
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Patches of a routed wire as {layer x0 y0 x1 y1}. The path iterator leaves them out and the
+# decoder's getRect takes output arguments that Tcl can't pass, so each patch's offsets from the
+# point before it come from the wire's own data, where a patch is the opcode 14 (WOP_RECT) and
+# three operands after it.
+proc wire_patches {wire} {
+  set offsets {}
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) != 14} continue
+    lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+  }
+  if {![llength $offsets]} { return {} }
+
+  # Walk the wire for each patch's layer and point
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set patches {}
+  set point {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_POINT} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      if {[llength $patches] >= [llength $offsets]} { error "wire of [[$wire getNet] getName] has more patches than its data" }
+      lassign [lindex $offsets [llength $patches]] dx0 dy0 dx1 dy1
+      lassign $point x y
+      lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+  if {[llength $patches] != [llength $offsets]} { error "wire of [[$wire getNet] getName] has [llength $offsets] patches in its data and [llength $patches] in its path" }
+  return $patches
+}
+
+# Hold the trunk nets: their wires become special wires that the router keeps and routes around,
+# and each wire is kept unattached until release_trunk_nets puts it back
+proc hold_trunk_nets {nets} {
+  set block [ord::get_db_block]
+  set held [dict create]
+  set shapes 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { error "trunk net [$net getName] has no wire to hold" }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [concat [wire_shapes $wire] [wire_patches $wire]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire {*}$shape NONE
+      }
+      incr shapes
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    odb::dbWire_destroy $wire
+    foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
+    $net setSpecial
+    dict set held [$net getName] $copy
+  }
+  puts "Trunk nets held: [dict size $held] nets as $shapes special shapes"
+  return $held
+}
+
+proc release_trunk_nets {held} {
+  set block [ord::get_db_block]
+  dict for {name copy} $held {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set wire [odb::dbWire_create $net]
+    $wire append $copy
+    odb::dbWire_destroy $copy
+  }
+  puts "Trunk nets released: [dict size $held] nets"
+}

@@ -583,10 +583,15 @@ check. ``flow/route_trunk.tcl`` works in this order:
 ``flow/route.tcl`` then holds the trunk nets while every other net is
 routed. Each trunk wire is copied to an unattached wire and drawn as
 special wires, which the router keeps and routes around, and its net is set
-special. After detailed routing the nets get their wires back. The signal
-routing runs in a session of its own, because a second ``detailed_route``
-in the session of the trunk pass stopped on ``DRT-0218``, with the other
-nets' pins outside their guides. The timing ECO holds the trunk nets in the
+special and loses its guides, since the router stopped on the guides of a
+special net (``DRT-0218``). After detailed routing the nets get their wires
+back. The signal routing runs in a session of its own, because a second
+``detailed_route`` in the session of the trunk pass stopped on
+``DRT-0218``, with the other nets' pins outside their guides. Each session
+that reads a database written after a pass with the other nets set aside,
+the ECO's too, first takes off the pin access that the router wrote, since
+the global router's guide reader crashed on it; the detailed router
+computes the access again. The timing ECO holds the trunk nets in the
 same way. A trunk net on a new or changed cell is routed again with the
 other nets on its cut guides, and a trunk net on a neighbouring cell keeps
 its wire. While held, a trunk wire carries no non-default rule, so the
@@ -657,6 +662,14 @@ rebuilt from the wires of one net reached one of its two pins), so the top
 repairs setup by sizing and Vt swaps only, and then hold. On the first
 routed top this took hold at FF from -101.5 to -21.4 ps with 1,562 hold
 buffers (record Top routed).
+
+The ECO and the Vt swap stage read the constraints for the built tree once
+the parasitics are in. The port delays count from the register whose clock
+arrives nearest the mean (``at_mean_arrival``), and that register is chosen
+when the constraints are read. Until release 1.0 both stages read them
+before the SPEF, so the register was chosen on unannotated wires, while the
+top's ECO read them again after its clock balance, on the routed parasitics.
+The two sessions then timed the ports against different registers.
 
 The top's ECO runs through ``flow/eco_top.tcl``, which sources
 ``flow/eco.tcl`` unchanged (an input of the engine's ECO too) and wraps its
@@ -983,8 +996,11 @@ on it. Both tree stages therefore mirror in a session of their own. Two engine
 tree stages from one detailed placement, with address randomization off as
 in the pair that split, then wrote the same ``cts.odb``.
 
-The stages after the tree were not run twice from the same input, so
-whether global routing, detailed routing and the ECO repeat is not known.
+After the change, the engine's global routing stage run twice from one
+``cts.odb`` and its signal routing stage run twice from one
+``route_trunk.odb`` each wrote the same database byte for byte (record Trunk
+routing build). The trunk routing stage, the ECO and the Vt swaps were not
+run twice, and the top's stages not at all.
 Release 1.0's engine and a later build of the same scripts differed by that
 one cell at the tree stage and onwards by much more: setup before the ECO
 at -22.5 and -20.5 ps, and after the Vt swaps +6.4 and +5.3 ps at SS, with

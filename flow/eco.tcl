@@ -23,6 +23,12 @@ foreach vt {L R SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75
 load_stage route {SS FF}
 source flow/rules.tcl
 set block [ord::get_db_block]
+
+# Take off the pin access of the route stage, which held the trunk nets as special nets while it
+# routed, so that the incremental global router reads no access point of theirs
+source flow/trunk_guides.tcl
+source flow/trunk_route.tcl
+clear_pin_access
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -309,16 +315,13 @@ dict for {name net} $dirty {
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # Hold the trunk nets that kept their wires, so that the router keeps them where the route stage
-# put them. A trunk net on a new or changed cell is routed again with the other nets on its cut
-# guides, since a second detailed_route in one session found the other nets' pins outside their
+# put them. A trunk net on a new or changed cell is routed again with the other nets on its global
+# route, since a second detailed_route in one session found the other nets' pins outside their
 # guides (DRT-0218).
-source flow/trunk_guides.tcl
-source flow/trunk_route.tcl
 write_guides $build_dir/eco.guide
-clip_trunk_guides $build_dir/eco.guide $build_dir/eco_clipped.guide
 set trunk_nets [lmap net [clock_trunk_nets] {expr {[llength [terminal_boxes $net]] >= 2 ? $net : [continue]}}]
-set stale_trunk [lmap net $trunk_nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
-puts "Trunk nets routed again with the other nets: [llength $stale_trunk][expr {[llength $stale_trunk] ? " ([join $stale_trunk {, }])" : ""}]"
+set stale_trunk [lmap net $trunk_nets {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
+puts "Trunk nets routed again with the other nets: [llength $stale_trunk][expr {[llength $stale_trunk] ? " ([join [lmap net $stale_trunk {$net getName}] {, }])" : ""}]"
 set held [hold_trunk_nets [lmap net $trunk_nets {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
 
 # Take up every other signal wire too, and route all nets in detail on their guides. With the
@@ -330,7 +333,7 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
 }
 
-read_guides $build_dir/eco_clipped.guide
+read_guides $build_dir/eco.guide
 
 # Route in detail
 # A pin left without an access point stops the router (DRT-1231): its net's wires are taken off too

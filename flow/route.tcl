@@ -18,6 +18,7 @@ file mkdir $reports
 # Hold the trunk nets, which flow/route_trunk.tcl routed alone, while every other net is routed
 source flow/trunk_guides.tcl
 source flow/trunk_route.tcl
+clear_pin_access
 set held [hold_trunk_nets [lmap net [clock_trunk_nets] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
 
 # Route the other nets in detail, on more threads than the other stages because it takes most of the time

@@ -8,6 +8,7 @@ source flow/rules.tcl
 source flow/trunk_guides.tcl
 source flow/trunk_route.tcl
 set block [ord::get_db_block]
+clear_pin_access
 set reports $build_dir/reports
 file mkdir $reports
 

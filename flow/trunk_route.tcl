@@ -201,6 +201,25 @@ proc wire_patches {wire} {
   return $patches
 }
 
+# Take off the pin access that the router wrote after a pass with the other nets set aside
+# Read back from that database, it stopped the global router's guide reader with a crash in
+# findPinAccessPointPositions (the trunk pass left 170 access points on 1,155 pins). The detailed
+# router computes the access again.
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set last -1
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+    set last [expr {max($last, [$inst getPinAccessIdx])}]
+    $inst setPinAccessIdx -1
+  }
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      for {set index 0} {$index <= $last} {incr index} { $master clearPinAccess $index }
+    }
+  }
+}
+
 # Hold the trunk nets: their wires become special wires that the router keeps and routes around,
 # and each wire is kept unattached until release_trunk_nets puts it back
 proc hold_trunk_nets {nets} {
@@ -223,7 +242,7 @@ proc hold_trunk_nets {nets} {
     set copy [odb::dbWire_create $block]
     $copy append $wire
     odb::dbWire_destroy $wire
-    foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
+    $net clearGuides
     $net setSpecial
     dict set held [$net getName] $copy
   }

@@ -315,13 +315,15 @@ dict for {name net} $dirty {
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # Hold the trunk nets that kept their wires, so that the router keeps them where the route stage
-# put them. A trunk net on a new or changed cell is routed again with the other nets on its global
-# route, since a second detailed_route in one session found the other nets' pins outside their
-# guides (DRT-0218).
+# put them. A trunk net on a new or changed cell is routed again with the other nets on its cut
+# guides, since a second detailed_route in one session found the other nets' pins outside their
+# guides (DRT-0218). On the global route's guides two such nets of the engine left 4 segments off
+# M5 and M6.
 write_guides $build_dir/eco.guide
 set trunk_nets [lmap net [clock_trunk_nets] {expr {[llength [terminal_boxes $net]] >= 2 ? $net : [continue]}}]
 set stale_trunk [lmap net $trunk_nets {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
 puts "Trunk nets routed again with the other nets: [llength $stale_trunk][expr {[llength $stale_trunk] ? " ([join [lmap net $stale_trunk {$net getName}] {, }])" : ""}]"
+clip_trunk_guides $build_dir/eco.guide $build_dir/eco_clipped.guide $stale_trunk
 set held [hold_trunk_nets [lmap net $trunk_nets {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
 
 # Take up every other signal wire too, and route all nets in detail on their guides. With the
@@ -333,7 +335,7 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
 }
 
-read_guides $build_dir/eco.guide
+read_guides $build_dir/eco_clipped.guide
 
 # Route in detail
 # A pin left without an access point stops the router (DRT-1231): its net's wires are taken off too

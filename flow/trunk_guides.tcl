@@ -116,7 +116,7 @@ proc guides_connected {lines terminals} {
 # Cut the guides of the trunk clock nets below the bottom clock layer down to their terminal boxes.
 # The detailed router charges for leaving a guide box, at track resolution, in its first
 # iterations, so a guide as large as the pin's gcell lets it jog on the lower layers there.
-proc clip_trunk_guides {input output} {
+proc clip_trunk_guides {input output {selected all}} {
   global clock_layers level
   set tech [ord::get_db_tech]
   set clock_bottom [lindex $clock_layers($level) 0]
@@ -134,7 +134,8 @@ proc clip_trunk_guides {input output} {
   set uncut {}
   set single {}
   set local {}
-  foreach net [clock_trunk_nets] {
+  if {$selected eq "all"} { set selected [clock_trunk_nets] }
+  foreach net $selected {
     set name [$net getName]
     set terminals [terminal_boxes $net]
     if {[llength $terminals] < 2} {

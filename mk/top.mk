@@ -1,9 +1,11 @@
 # Top clock tree and routing, final views, streams and the hand-off
 
 CORNERS := SS TT FF
+MODES := func shift
 PYTHON_EXE ?= python3
 FINAL_OUTPUTS := final.odb final.def final.v final.spef $(foreach corner,$(CORNERS),final_$(corner).spef) final.stream
-HANDOFF_VIEWS := final.gds final.lef $(foreach corner,$(CORNERS),final_$(corner).lib) final.v final.spef
+HANDOFF_CONSTRAINTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),final_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS := final.gds final.lef $(foreach corner,$(CORNERS),final_$(corner).lib) final.v final.spef $(HANDOFF_CONSTRAINTS)
 
 .PHONY: lzm_top-cts lzm_top-global_route lzm_top-route $(foreach level,$(LEVELS),$(level)-eco) handoff $(foreach level,$(LEVELS),$(level)-final $(level)-gds $(level)-views)
 
@@ -88,8 +90,21 @@ build/%/final_$(1).lib: build/%/final.odb build/%/final.spef flow/views.tcl flow
 endef
 $(foreach corner,$(CORNERS),$(eval $(call views_rule,$(corner))))
 
-# Gather every level's stream, views, netlist, parasitics and constraints, then list them with
-# their hashes, steps and commit in build/handoff/MANIFEST
+# Hand-off constraints of each mode and corner, with every port delay counted from the clock
+# port, so that they read without the port budget procedures. The top's session reads the
+# engine's timing view of its corner.
+define handoff_sdc_rule
+build/%/final_$(1)_$(2).sdc: build/%/final.odb build/%/final_$(2).spef flow/handoff_sdc.tcl $$(COMMON) constraints/%_$(1).sdc
+	$$(call run_step,$$*,handoff_sdc_$(1)_$(2),LEVEL=$$* MODE=$(1) CORNER=$(2) $$(OPENROAD) flow/handoff_sdc.tcl)
+
+build/lzm_top/final_$(1)_$(2).sdc: build/lzm_engine/lzm_engine_$(2).lib
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+STAGE_OUTPUTS += $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(HANDOFF_CONSTRAINTS)))
+
+# Gather every level's stream, views, netlist, parasitics and constraints, both as written and
+# with their port delays resolved, then list them with their hashes, steps and commit in
+# build/handoff/MANIFEST
 handoff: $(foreach level,$(LEVELS),$(foreach view,$(HANDOFF_VIEWS),build/$(level)/$(view))) scripts/handoff_manifest.py
 	@rm -rf build/handoff
 	@for level in $(LEVELS); do \
@@ -99,6 +114,18 @@ handoff: $(foreach level,$(LEVELS),$(foreach view,$(HANDOFF_VIEWS),build/$(level
 	  echo "== $$level: $$(ls build/handoff/$$level | tr '\n' ' ')"; \
 	done
 	python3 scripts/handoff_manifest.py --handoff build/handoff --levels $(LEVELS)
+
+# Each level timed with its hand-off constraints alone, one mode and corner a session. NETLIST and
+# PARASITICS name other files of the same layout, for example those of a signoff run.
+HANDOFF_TIMING := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,SS FF,handoff-timing-$(level)-$(mode)-$(corner))))
+.PHONY: handoff-timing $(HANDOFF_TIMING)
+handoff-timing: $(HANDOFF_TIMING)
+
+define handoff_timing_rule
+handoff-timing-$(1)-$(2)-$(3): build/$(1)/final_$(2)_$(3).sdc build/$(1)/final.v build/$(1)/final_$(3).spef
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) $$(STA) flow/handoff_timing.tcl 2>&1 | tee build/$(1)/logs/handoff_timing_$(2)_$(3).log
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,SS FF,$(eval $(call handoff_timing_rule,$(level),$(mode),$(corner))))))
 
 # The top timed on the engine's timing view against the top timed flat, path group by path group,
 # one corner a session

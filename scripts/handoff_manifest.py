@@ -10,6 +10,7 @@ import sys
 
 NAME = "handoff_manifest"
 CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
 
 
 def views(level):
@@ -26,9 +27,12 @@ def views(level):
         (level + ".v", build + "/final.v", "final", "flow/final.tcl"),
         (level + ".spef", build + "/final.spef", "final", "flow/final.tcl"),
     ]
-    for mode in ("func", "shift"):
+    for mode in MODES:
         sdc = "%s_%s.sdc" % (level, mode)
         rows.append((sdc, "constraints/" + sdc, None, None))
+        for corner in CORNERS:
+            step = "handoff_sdc_%s_%s" % (mode, corner)
+            rows.append(("%s_%s_%s.sdc" % (level, mode, corner), "%s/final_%s_%s.sdc" % (build, mode, corner), step, "flow/handoff_sdc.tcl"))
     return rows
 
 

@@ -26,14 +26,16 @@ set trunk_nets [lmap net [clock_trunk_nets] {expr {[llength [terminal_boxes $net
 route_trunk_alone $trunk_nets $build_dir/route_clipped.guide $reports/route_trunk_drc.rpt
 save_stage route_trunk
 
-# Route again, alone and in a session of their own, the nets that left their own cells, for up to
-# three more rounds while their number falls
+# Route again, alone and in a session of their own, the nets that left their own cells or that a
+# marker between two nets names, for up to three more rounds while their number falls
 # With every trunk cell open at once, a net could run on M4 inside another net's cell beside its
 # own; in a later round only the listed nets' cells are open and the other trunk nets are held.
 # The later round's session crashed on exit in the router's destructor (FlexPA) after it had
 # written its database, so its result counts by the line that it prints after writing.
 set outside [lmap net [trunk_nets_outside $trunk_nets] {$net getName}]
-puts "Trunk nets outside their own cells after round 1: [llength $outside]"
+set marked [lmap net [trunk_nets_in_markers $reports/route_trunk_drc.rpt $trunk_nets] {$net getName}]
+puts "Trunk nets outside their own cells after round 1: [llength $outside]; in a marker between nets: [llength $marked]"
+set outside [lsort -unique [concat $outside $marked]]
 for {set round 2} {$round <= 4 && [llength $outside]} {incr round} {
   set handle [open $build_dir/route_trunk_again.txt w]
   foreach name $outside { puts $handle $name }
@@ -42,7 +44,7 @@ for {set round 2} {$round <= 4 && [llength $outside]} {incr round} {
   file delete $build_dir/route_trunk_again.odb
   catch {exec openroad -no_init -exit flow/route_trunk_again.tcl 2>@1} output
   puts $output
-  if {![regexp {Trunk round written: (\d+) nets outside their own cells: ?([^\n]*)} $output -> count names]
+  if {![regexp {Trunk round written: (\d+) nets outside their own cells or in a marker between nets: ?([^\n]*)} $output -> count names]
       || ![file exists $build_dir/route_trunk_again.odb]} {
     puts "Trunk round $round failed, so the routes of the round before stand"
     break

@@ -24,6 +24,7 @@ set held [hold_trunk_nets [lmap net [clock_trunk_nets] {expr {[$net getWire] ne 
 set_thread_count $route_threads
 route_trunk_alone $nets $build_dir/route_clipped.guide $reports/route_trunk_again_drc.rpt
 release_trunk_nets $held
-set outside [trunk_nets_outside [lmap net [clock_trunk_nets] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
+set routed [lmap net [clock_trunk_nets] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]
+set outside [lsort -unique [concat [trunk_nets_outside $routed] [trunk_nets_in_markers $reports/route_trunk_again_drc.rpt $routed]]]
 write_db $build_dir/route_trunk_again.odb
-puts "Trunk round written: [llength $outside] nets outside their own cells: [join [lmap net $outside {$net getName}]]"
+puts "Trunk round written: [llength $outside] nets outside their own cells or in a marker between nets: [join [lmap net $outside {$net getName}]]"

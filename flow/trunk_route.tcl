@@ -145,6 +145,26 @@ proc trunk_nets_outside {nets} {
   return $outside
 }
 
+# Trunk nets named in a marker of the router's report that no blockage takes part in. Markers
+# against the blockages are left from the pass alone, while one between two nets stays in the
+# layout: the top's first trunk round left a short between VDD and a spine net on M5.
+proc trunk_nets_in_markers {report nets} {
+  set names [dict create]
+  foreach net $nets { dict set names [$net getName] $net }
+  set found [dict create]
+  if {![file readable $report]} { error "no router report $report" }
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources] || [string match *obstruction* $sources]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set name [string map {\\ {}} $name]
+      if {[dict exists $names $name]} { dict set found $name [dict get $names $name] }
+    }
+  }
+  close $handle
+  return [dict values $found]
+}
+
 # Shapes of a routed wire: segments and patches as {layer x0 y0 x1 y1}, vias as {via VIA x y}
 proc wire_shapes {wire} {
   set shapes {}

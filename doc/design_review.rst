@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below was
 shown with a failing case and fixed in the plan before the RTL was written.
 The last column names the bench run (``+test=NAME`` of the engine or top
-bench) or flow run that covers it.
+bench) or flow run that covers it. Each bench run named in this table and the
+next passed (``BENCH PASS``) in the ``signoff`` bench check of the engine and
+of the top in the run record Trunk routing build, 15 of 15 items at each
+level.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +191,10 @@ last column names the check and the run record that cover each row.
      - serious
      - The engine's ``clk`` pin is on M6 at the middle of its south edge,
        below its first M6 strap, and the top reaches it from M7.
-     - Rule check (a) at 0 on the routed top, record Top closure build.
+     - ``scripts/check_rules.tcl`` on the routed top: rule (a) at 41 on the
+       Top closure build and 22 on release 1.0 (jogs beside the top's own
+       ``clk`` pin and the trunk's buffers), and 0 on the final top of record
+       Trunk routing build, with that pin on M7 and the trunk routed first.
    * - C3
      - One point of utilization tolerance against content that moves: at
        203 x 105.84 um the placed engine reads about 42%, which fails the

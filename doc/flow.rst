@@ -576,9 +576,12 @@ check. ``flow/route_trunk.tcl`` works in this order:
    within a wire and two spacings of another open cell, so that no wire
    crosses from one cell into the next.
 #. A net that still leaves its own cells below the clock layers, for example
-   on M4 inside another trunk net's open cell, is routed again in a second
-   session (``flow/route_trunk_again.tcl``). There only the listed nets'
-   cells are open and the other trunk nets are held.
+   on M4 inside another trunk net's open cell, or that a marker between two
+   nets names in the router's report, is routed again in a later session
+   (``flow/route_trunk_again.tcl``), for up to three rounds while their
+   number falls. There only the listed nets' cells are open and the other
+   trunk nets are held. A marker against a blockage is left from the pass
+   alone and does not count.
 
 ``flow/route.tcl`` then holds the trunk nets while every other net is
 routed. Each trunk wire is copied to an unattached wire and drawn as
@@ -786,6 +789,9 @@ Flow
    * - Hand-off views
      - ``flow/views.tcl``, one session a corner
      - ``final.lef``, ``final_{SS,TT,FF}.lib``
+   * - Hand-off constraints
+     - ``flow/handoff_sdc.tcl``, one session a mode and corner
+     - ``final_{func,shift}_{SS,TT,FF}.sdc``
 
 ``flow/settings.tcl`` holds every setting by stage. Synthesis maps with the
 SS libraries of LVT, RVT and SLVT (LVT first, so flops and clock cells are
@@ -842,6 +848,10 @@ arc.
      - both levels' streams, LEF, timing views, netlists, parasitics and
        SDC files in ``build/handoff/LEVEL/``, named after the level, and
        ``build/handoff/MANIFEST`` (below)
+   * - ``make handoff-timing`` (or ``make handoff-timing-lzm_top-func-SS``
+       and the others)
+     - each level's netlist and parasitics timed with its hand-off
+       constraints alone at SS and FF, one mode and corner a session
 
 ``scripts/handoff_manifest.py`` writes ``build/handoff/MANIFEST`` at the
 end of ``make handoff``. It is JSON and gives each file's size and sha256,

@@ -43,7 +43,14 @@ named after the level.
    * - ``LEVEL.spef``
      - Parasitics from the kit's extraction rules (one set for all corners)
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Constraints of the two modes
+     - Constraints of the two modes as the flow and ``signoff`` read them.
+       They source ``signoff``'s port budget procedures
+       (``/opt/signoff/sdc.tcl``), so they read only on a machine that has
+       them, and are kept as the source of the files below
+   * - ``LEVEL_MODE_CORNER.sdc``, for ``func`` and ``shift`` at ``SS``,
+       ``TT`` and ``FF``
+     - Constraints of one mode at one corner, with every port delay given
+       as a number from the clock port (section Hand-off constraints)
    * - ``MANIFEST``
      - Size and sha256 of every file, the make step and script that wrote
        it, and the commit with any local changes
@@ -130,6 +137,131 @@ whose view holds the late arrival, hold out of the engine is up to 61.8 ps
 optimistic and is judged flat, where it passes. The largest difference at
 FF is -21.4 ps, setup through the statistics, against 465.5 ps of flat
 slack. Flat timing passes at both corners (section Known limits).
+
+Hand-off constraints
+--------------------
+
+Every port budget counts from the arrival of its clock at one register of
+the level, which ``at_mean_arrival`` picks as the register nearest the
+clock's mean arrival (section Port budgets). The constraints as written
+name that register as a ``-reference_pin``, and they can only do so after
+the clock tree, in a session that has the procedures. The hand-off
+constraints give the same budgets as plain numbers instead.
+``flow/handoff_sdc.tcl`` writes one file for each mode and corner, in a
+session of its own that reads the final database, the corner's libraries
+(the engine's timing view at the top) and parasitics, sets
+``clock_tree_built``, reads the mode's constraints and propagates the
+clocks, as ``signoff`` does. It writes the session's constraints with
+``write_sdc`` and then replaces each reference pin by that register's
+clock arrival at the corner. A ``-max`` delay takes the late arrival and a
+``-min`` delay the early one, because that is how the timer reads a
+reference pin, with no reconvergence credit. An input delay is the budget
+plus the arrival, and an output delay the budget less the arrival. The
+mean arrival would not serve here, since it lies about midway between the
+two and would move every port path of the engine by about 22 ps at SS and
+12 ps at FF against ``signoff``.
+
+The files name only ports, clocks and library cells. They set the clocks
+as propagated and carry the uncertainty, case analysis, driving cell, load
+and derates of the constraints as written. Times are in ps and
+capacitances in fF, the units of the kit's Liberty files. To budget a
+neighbour, take the file of your mode and corner: data must reach an input
+pin by its ``-max`` delay after the clock edge at the block's clock port
+and stay until its ``-min`` delay, and an output is captured against its
+output delays in the same way. The arrivals follow the layout's clock tree,
+so the numbers hold only with the netlist and parasitics of the same
+hand-off. The header of each file names its reference registers and their
+arrivals. For example, the engine's reference register in ``func`` at SS
+has a late clock arrival of 351.5 ps and an early one of 307.3 ps (mean of
+all its registers 329.4 ps), so ``in_data`` has input delays of 896.5 ps
+(``-max``, 545 ps after the register) and 307.3 ps (``-min``), and
+``out_data`` output delays of 193.5 ps and -307.3 ps.
+
+``make handoff-timing`` times each level with its hand-off constraints
+alone, one mode and corner a session (``flow/handoff_timing.tcl``). The
+session reads the corner's libraries, the level's netlist and parasitics
+and the one SDC file, and fails if the port budget procedures were loaded.
+It prints the worst and total negative slack of setup and hold, and the
+worst slack of the paths from the inputs and to the outputs. ``NETLIST``
+and ``PARASITICS`` name other files of the same layout, for example those
+of a ``signoff`` run. On the engine's final database of the run record Trunk routing build
+(sha256 ``d87c8dad``), with the netlist and parasitics of ``signoff``'s own
+run on that database, it gave the figures below (WNS in ps, ``signoff``'s
+to the five figures that it prints). TNS was 0 in every row of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, hand-off
+     - Setup, ``signoff``
+     - Hold, hand-off
+     - Hold, ``signoff``
+   * - ``func``
+     - SS
+     - 5.208
+     - 5.208
+     - 21.585
+     - 21.585
+   * - ``func``
+     - FF
+     - 170.362
+     - 170.36
+     - 7.578
+     - 7.578
+   * - ``shift``
+     - SS
+     - 6446.044
+     - 6446.5
+     - 26.614
+     - 21.585
+   * - ``shift``
+     - FF
+     - 6622.442
+     - 6623.3
+     - 7.578
+     - 7.578
+
+The output checks agree in the same way (``func`` at SS: 38.607 ps setup
+and 94.596 ps hold, ``signoff``'s ``output_setup`` and ``output_hold``). In
+``shift`` the difference comes from the libraries, not from the
+constraints. The kit's clock gates hold their clock arc under the condition
+``(ENA) + (!ENA * SE)``, which ``scan_en`` held at 1 resolves, while
+``signoff`` times with copies of the kit's sequential libraries that drop
+that condition, so their clock arrivals in ``shift`` equal those in
+``func``. With those copies, the hand-off constraints of ``shift`` read
+``signoff``'s figures as well.
+
+Timing the block in the chip
+----------------------------
+
+The top's timing views (``lzm_top_SS.lib`` and the others) are
+``write_timing_model``'s own output. They leave out two things that
+``signoff`` timed:
+
+- The on-chip variation derates. Each arc holds the block's delay at the
+  corner without the 5% early and late derates, and without the 10% on
+  the register files, so every setup and hold check at the inputs and
+  every clock-to-output arc is optimistic by about 5% of the block's own
+  delay on that arc.
+- The input slew. The checks and delays from each input are timed at zero
+  slew, where ``signoff`` drove each input through a
+  ``BUFx2_ASAP7_75t_R``. A slower edge at a pin adds delay inside the
+  block that the view does not show.
+
+You can time the chip with the views for planning if you add the derates
+in your own SDC, for example
+``set_timing_derate -cell_delay -early 0.95 -late 1.05 [get_cells u_lzm]``
+on the block's instance, which scales its clock-to-output arcs, and keep
+each input's slew within that of a ``BUFx2_ASAP7_75t_R`` driving the port.
+The setup and hold values at the inputs are not derated that way, so leave
+them a margin. Where the margin matters, time the block flat instead. Read
+the kit's libraries, the register files' Liberty, ``lzm_top.v`` and
+``lzm_engine.v``, link ``lzm_top``, then read ``lzm_top.spef``, and
+``lzm_engine.spef`` once for each engine with ``read_spef -path
+u_engineK``. Derate the engines' ``fakeregfile_128x64`` by 10% in your SDC,
+since the top's constraints name only the staging register files.
 
 Pins
 ----
@@ -534,7 +666,7 @@ The rule check counts 0 shapes on the reserved tracks at both levels (rule
 Known limits
 ------------
 
-The first two items stand open in ``signoff/pending`` with their figures;
+The first item stands open in ``signoff/pending`` with its figures;
 the others are limits of the views and of the models.
 
 .. list-table::
@@ -544,20 +676,23 @@ the others are limits of the views and of the models.
      - Figure
      - Run
    * - Rule (a), clock nets above the last buffer level on their layers
-     - engine 466 segments off M5/M6, top 22 off
-       M6/M7; the project's own rule check fails on both levels
-     - Release 1.0, ``scripts/check_rules.tcl``
+     - engine 466 segments off M5/M6, top 22 off M6/M7 on release 1.0;
+       5 and 0 on the trunk routing build, whose engine and top fail
+       ``signoff`` (``routing``, ``drc``, ``electrical``; ``lvs``) where
+       release 1.0 passed
+     - Release 1.0 and Trunk routing build, ``scripts/check_rules.tcl``
    * - The project's top drop check (engines fed along their pins)
-     - 32.44% VDD, 31.31% VSS in the southmost row near the middle of the
-       die, against 2.5%; ``signoff`` ir reads 2.22% / 2.39% on the same
-       database; cause not found
-     - Release 1.0, ``scripts/check_top_drop.tcl``
+     - 32.44% VDD, 31.31% VSS on release 1.0, from the check's own network;
+       0.41% and 0.38% on the trunk routing build's routed top with the
+       cells' power spread evenly, not run with ``signoff``'s instance power
+     - Release 1.0 and Trunk routing build, ``scripts/check_top_drop.tcl``
    * - The top's Liberty views
      - written by ``write_timing_model`` alone, without the constraints'
        5% derates and at zero input slew, so optimistic by about the
        derates on each arc; the view model's re-timing stops on the top's
        ports that both clocks reach. Time the block in the chip with its
-       netlist and SPEF (hand-off) where the margin matters
+       netlist and SPEF where the margin matters (section Timing the block
+       in the chip)
      - Release 1.0, ``make handoff``
    * - Engine timing views against flat timing
      - hold out of the engine optimistic by up to 61.8 ps at SS, since the

@@ -189,3 +189,31 @@ Manufacturability rules of the flow notes).
      - 22
      - 0
      - 0
+   * - ``lzm_engine``
+     - ``build/lzm_engine/route_unfilled.odb`` (log 2026-12-23 06:57:24)
+     - Trunk routing build
+     - ``1d28af7``
+     - 1
+     - 0
+     - 0
+   * - ``lzm_engine``
+     - ``build/lzm_engine/final.odb`` (log 2026-12-23 07:24:14)
+     - Trunk routing build
+     - ``1d28af7``
+     - 5
+     - 0
+     - 0
+   * - ``lzm_top``
+     - ``build/lzm_top/route_unfilled.odb`` (log 2026-12-23 08:03:18)
+     - Trunk routing build
+     - ``ddddbc1``
+     - 0
+     - 0
+     - 0
+   * - ``lzm_top``
+     - ``build/lzm_top/final.odb`` (log 2026-12-23 08:23:10)
+     - Trunk routing build
+     - ``ddddbc1``
+     - 0
+     - 0
+     - 0

@@ -401,3 +401,21 @@ database and commit.
      - 0 router markers; ``signoff`` drc pass
      - 27,469 cells placed, utilization 65.8%
      - 22 / 0 / 0
+   * - Trunk routing build, engine (Trunk routing build, commit ``1d28af7``)
+     - ``lzm_engine``
+     - GDS and views; ``signoff`` whole
+     - +7.4 / 0 after two rounds; -22.5 / -63.2 routed; +2.3 / 0 after the ECO; +5.1 / 0 after 5 Vt swaps; ``signoff`` +5.2
+     - +4.9 at FF after two rounds; +1.4 routed; +7.6 after the ECO; ``signoff`` +21.6 / +7.6
+     - 0
+     - 0 router markers; ``signoff`` routing 12 and drc 1 corner spacing markers
+     - 34,188 cells placed, utilization 47.0%
+     - 5 / 0 / 0
+   * - Trunk routing build, top (Trunk routing build, commit ``ddddbc1``)
+     - ``lzm_top``
+     - GDS; ``signoff`` whole
+     - +5.7 / 0 after two rounds; +30.1 / 0 extracted; +19.5 / 0 after the ECO
+     - +2.7 at FF after two rounds; -4.4 / -20.1 extracted; +17.0 after the ECO
+     - 0
+     - 0 router markers; ``signoff`` lvs one short (VDD to a spine net)
+     - 27,608 cells placed, utilization 65.9%
+     - 0 / 0 / 0

@@ -125,3 +125,146 @@ rule (a) with ``scripts/check_rules.tcl`` on the result.
      - 6 nets after round 1, 1 after rounds 2 and 3
      - no crash; the last segment is 0.213 um on M3 at ``clkload16``
        (``INVx4``, 0.324 x 0.27 um), whose via stack leaves the row
+
+The engine
+----------
+
+``make lzm_engine-route lzm_engine-final lzm_engine-gds lzm_engine-abstract``
+built the engine from synthesis in ``build/`` on the scripts of commit
+``1d28af7`` (the stages up to the clock tree at 04:27 to 04:41, the trunk
+stage at 05:57 to 06:15, the signal routing twice, the last at 06:38 to
+07:00, the ECO to the views at 07:00 to 07:23). ``signoff run
+signoff/lzm_engine.toml --record`` then ran on it (07:23 to 07:35).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - This build
+   * - ``signoff``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF FAIL: 25 passed, ``routing``, ``drc`` and ``electrical``
+       failed
+   * - Setup at SS / hold at FF (``signoff`` slack)
+     - +6.4 / +4.3 ps
+     - +5.2 / +7.6 ps
+   * - ECO: before, after, after the Vt swaps (setup at SS)
+     - -22.5, +9.4, +6.4 ps
+     - -22.5, +2.3, +5.1 ps (5 swaps)
+   * - Clock arrival at SS, skew, port skew, clock-pin slew at TT
+     - 301, 56.4, 40.3, 51.9 ps
+     - 329.4, 50.8, 34.3, 51.2 ps
+   * - IR drop
+     - 0.370% VDD, 0.385% VSS
+     - 0.385% (2.70 mV)
+   * - Cells placed and routed (taps), clock-net buffers, hold-named cells
+     - 34,164 (3,863), 586, 3,179
+     - 34,188 (3,863), 584, 3,218
+   * - Wire length, power at TT
+     - -
+     - 419,346 um, 151.1 mW
+   * - Rules (a) / (b) / (c) on ``final.odb``
+     - 466 / 0 / 0
+     - 5 / 0 / 0
+   * - Utilization, SLVT share
+     - 47.0%, 6.7%
+     - 47.0%, 6.8%
+
+The three failures come from holding the trunk as special wires while the
+other nets route. ``signoff``'s ``routing`` check found 12 corner spacing
+markers on M2 and M3, each between a trunk wire and a signal wire (for
+example ``_00968_`` and ``clknet_5_8_0_clk_regs`` at (28.956, 70.263) um), and
+``drc`` one M3.S.6 marker (corner to corner) at (84.30, 80.38) um. The
+detailed router's own report was empty, since it does not check corner
+spacing against a special wire. ``electrical`` found 16 pins over the
+0.32 ns slew limit, all on ``net3723`` (``BUFx5_ASAP7_75t_L``, 24 loads),
+worst 0.4003 ns at SS at ``_33528_/A2``. The ECO repairs slews before it
+routes every net again, and this net came out longer. The clock arrives
+28 ps later than in release 1.0, which was not looked into.
+
+Two trials against the corner spacing did not land. Keeping the trunk nets
+as routed regular nets during the signal routing (no special wires) left no
+marker but let the router move them, and rule (a) rose to 111 segments on
+``route_unfilled.odb``. Drawing the held shapes 10 nm wider on M2 and above
+slowed the signal routing: it still had 11 markers after its 15th iteration
+when this record was written.
+
+The ECO's reading now agrees with a new session's: the ECO read setup
++2.3 ps at SS and hold +7.6 ps at FF after its routes, and the Vt swap stage,
+a new session on the same database and parasitics, read +2.5 ps and
++7.6 ps before its swaps. On the engine's routed database and its SPEF, two
+sessions that differed only in the order of SDC and SPEF picked different
+reference registers (``e5_distance[106]`` with the SDC first,
+``u_token_fifo.g_entry[12].word[53]`` with the SPEF first) and read hold at
+FF at -2.6 and +1.4 ps. ``signoff`` reads +7.6 ps on the final database, as
+the flow's stages now do.
+
+The ECO stage alone, run again on the same routed database with the
+cut guides for the two trunk nets that it routes again (commit
+``ddddbc1``), left rule (a) at 4 on ``eco.odb``; the final engine of this
+record, routed on their global-route guides, has 5.
+
+The top
+-------
+
+``make lzm_top-route lzm_top-final lzm_top-gds`` built the top on that
+engine's views (07:23 to 08:25), with the scripts of commit ``ddddbc1`` for
+its trunk stage and ECO. Its ``clk`` pin lies on M7 track 7874 at
+x 503.952 um. The trunk stage routed its 11 trunk nets alone (336
+blockage rectangles on M2 to M5 around 23 openings), and none left its own
+cells. The ECO routed no trunk net again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - This build
+   * - Global routes after two rounds, setup at SS / hold at FF
+     - +1.1 / +0.8 ps
+     - +5.7 / +2.7 ps
+   * - ECO before and after, and the Vt swap stage's new session (setup SS /
+       hold FF)
+     - after +23.8 / +8.2 ps (its own session +5.3 ps hold)
+     - before +30.1 / -4.4 ps, after +19.5 / +17.0 ps, new session
+       +19.5 / +17.0 ps (no swap)
+   * - Flat timing at SS (``scripts/check_flat_timing.tcl``)
+     - setup +9.4, hold +23.0 ps; skew ``clk`` 80.5, ``axil_clk`` 71.9 ps
+     - setup +7.6, hold +21.7 ps; skew ``clk`` 76.8, ``axil_clk`` 47.0 ps
+   * - Rules (a) / (b) / (c) on ``final.odb``
+     - 22 / 0 / 0
+     - 0 / 0 / 0
+   * - Top drop check
+     - 32.44% VDD, 31.31% VSS (old network)
+     - on ``route.odb`` with the engines at 151.1 mW and 16.9 mW spread over
+       25,810 cells: 2.84 mV (0.41%) VDD at ``clkload94``, 2.65 mV (0.38%)
+       VSS; engines 0.31% and 0.27%; pass
+   * - Cells placed and routed (taps), clock-net buffers (delay-named),
+       hold-named cells
+     - 27,469 (10,242), 808 (276), 4,141
+     - 27,608 (10,242), 858 (331), 4,202
+   * - Utilization, channels, SLVT share
+     - 65.8%, 10.368 um, 10.4%
+     - 65.9%, 10.368 um, 11.1%
+
+``signoff run signoff/lzm_top.toml`` (08:25 on) found a short between VDD and
+``clock_spine_branch_west_net`` (``lvs``). The trunk stage's first round had
+left it at (331.39, 24.69) um on M5, at the via stack over the spine's west
+branch buffer under an M5 supply strap, with a spacing marker of
+``clock_spine_branch_east_net`` at (485.1, 23.0) um in the same place on the
+east side. Held through the signal routing, the short reached the final top.
+A second round on the top's global routes (commit ``50d4b7b``) routed both
+nets again alone and kept both markers. Placing the branch buffers so that
+their pins lie between the M5 straps was not tried.
+
+Not run
+-------
+
+- ``make signoff`` whole, on any commit of this record; the run records and
+  figures above come from the stages run one by one in one build folder.
+- The ECO, Vt swaps and ``signoff`` on an engine built with the 10 nm wider
+  held shapes or with the regular trunk nets.
+- The top drop check on ``final.odb`` with ``signoff``'s instance power,
+  the scan shift simulation, the views against flat timing, and ``make
+  handoff`` on this build.

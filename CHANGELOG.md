@@ -1,5 +1,27 @@
 # Changelog
 
+## Unreleased
+
+Work towards release 1.1 on the open items of 1.0 (run record Trunk routing build). Not released: no build of
+one commit has run `make signoff` whole.
+
+- Trunk clock routing: a stage of its own (`flow/route_trunk.tcl`) routes the trunk clock nets in detail first and
+  alone, with the layers below the clock layers blocked outside their cells, and the signal routing and the ECO
+  hold them as special wires. Rule (a) fell from 466 to 5 segments on the engine and from 22 to 0 on the top.
+- The top's `clk` pin is on M7 (track 7874, x 503.952 um).
+- A net that feeds only clock gates counts as trunk in the flow, as in the rule check.
+- The top drop check's failure on the release top came from the check: `analyze_power_grid` added the timer's own
+  power of every cell with a Liberty view. The check now reads no cell library, and passes on a routed top at
+  0.41% VDD and 0.38% VSS with a study's cell power.
+- The tree stages mirror cells in a session of their own, since the mirroring moved one cell more or less from run
+  to run in the session that repaired timing.
+- The ECO and the Vt swap stage read their constraints after their parasitics, so that both pick the same port
+  reference register as a new session does. The ECO's reading after its routes and the next stage's now agree.
+- Hand-off constraints of each mode and corner with the port delays as numbers (`flow/handoff_sdc.tcl`), and
+  `make handoff-timing`, which times each level with them alone.
+- `make signoff` goes on past a failing level and lists every step; the four-state check fails on a missing
+  netlist.
+
 ## 1.0
 
 Release commit: the commit that adds this section. Its figures come from the builds and runs of the run record

@@ -44,10 +44,10 @@ Paths that touch the register files rest on their typical-only view, so those fi
 | Slew, every pin | at most 0.32 ns (60 ps at the engine inputs, the views' limit) | pass at both levels; worst engine input 56.6 ps at SS | `signoff` electrical |
 | Engine IR drop | at most 0.5% | 0.370% VDD, 0.385% VSS | engine `signoff` ir |
 | Top IR drop | at most 2.5% | 2.22% VDD, 2.39% VSS (16.8 mV), each engine fed at its 19 M6 pins | top `signoff` ir |
-| Top drop, engines fed along their pins (own check) | at most 2.5% | fails: 32.44% VDD, 31.31% VSS in the southmost row near the middle (cause not found; see Status) | `scripts/check_top_drop.tcl` |
+| Top drop, engines fed along their pins (own check) | at most 2.5% | fails: 32.44% VDD, 31.31% VSS in the southmost row near the middle (the check's own network at fault; passes since, see Status) | `scripts/check_top_drop.tcl` |
 | DRC, LVS, routing | clean | pass at both levels (DRC 0 beyond the stock rules in 44 of 220 engine windows and 289 of 1,445 top windows; LVS traces metal and vias, since the kit has no deck) | `signoff` drc, lvs, routing |
 | Power at TT | (estimate) | engine 151.0 mW, top 746.8 mW (729.9 mW in the macros) | `signoff` power |
-| Manufacturability rules (a) / (b) / (c) | 0 / 0 / 0 | engine 466 / 0 / 0, top 22 / 0 / 0 (rule (a) open) | `scripts/check_rules.tcl` |
+| Manufacturability rules (a) / (b) / (c) | 0 / 0 / 0 | engine 466 / 0 / 0, top 22 / 0 / 0 (rule (a) open; 5 and 0 since, see Status) | `scripts/check_rules.tcl` |
 | SLVT share | at most 25% of cells | engine 6.7%, top 10.4% | `scripts/check_vt_mix.tcl` |
 | Engine utilization, routed | 46%, one point either way | 47.0% | `scripts/check_utilization.tcl` |
 | Engine die area | 20,300 to 22,000 um2 | 21,033 um2 (198.72 x 105.84 um) | `signoff` goals |
@@ -58,24 +58,39 @@ Paths that touch the register files rest on their typical-only view, so those fi
 ## Status
 
 Release 1.0 is signed off: `signoff` whole gives SIGNOFF PASS on the engine (29 checks) and on the top (30 checks),
-and the release bars pass on both (record Release 1.0). What stays open is listed in `signoff/pending` and the
-CHANGELOG, each with its figure:
+and the release bars pass on both (record Release 1.0). The table above gives its figures. Release 1.0's commit
+`676429d` does not rebuild to its own top record, though. `make signoff` on a new clone of it into an empty build
+folder (2026-12-22 21:23 to 2026-12-23 03:27 UTC, 6 h 04 min) gave the engine SIGNOFF PASS (29 checks) at setup
++5.3 ps at SS and hold +5.1 ps at FF, where the table gives +6.4 and +4.3, and the top SIGNOFF FAIL on the check
+`record` alone (wire length 450,770 um against the recorded 440,970 um, 8,820 allowed; setup +6.3 ps at SS, hold
++13.1 ps at FF). `make signoff` then stopped at that level, so no own check ran. The table's figures come from the
+release build, which was made in steps (engine at `1a4f288`, top rebuilt from its floorplan at `853cca1`), not from
+one `make signoff` of the release commit. The first stage found to differ from run to run was the tree stage's
+cell mirroring (flow notes, section Rebuilds).
 
-- Rule (a) of the manufacturability rules, at both levels: 466 engine and 22 top clock segments below their layers.
-  The trunk nets' guides are cut to their cells and the top's trunk is routed on M6 and M7 first, but the
-  detailed router has no layer range per net and leaves short jogs; a trial that routed the engine's trunk nets
-  alone inside blockages reached 3 segments and did not land.
-- The project's own top drop check, which feeds each engine along its pins, fails on its first run on a routed top
-  (32.44% VDD, 31.31% VSS in the southmost row near the middle of the die), while `signoff` ir passes on the same
-  database at 2.22% and 2.39%; the cause was not found in the release run.
-- Paths through the register files, the power and the drop rest on the register files' typical-only views.
-- Release 1.0's commit `676429d` does not rebuild to its own top record. `make signoff` on a new clone of it into
-  an empty build folder (2026-12-22 21:23 to 2026-12-23 03:27 UTC, 6 h 04 min) gave the engine SIGNOFF PASS (29
-  checks) at setup +5.3 ps at SS and hold +5.1 ps at FF, where the table above gives +6.4 and +4.3, and the top
-  SIGNOFF FAIL on the check `record` alone (wire length 450,770 um against the recorded 440,970 um, 8,820 allowed;
-  setup +6.3 ps at SS, hold +13.1 ps at FF); `make signoff` then stopped at that level, so no own check ran. The
-  table's figures come from the release build, which was made in steps (engine at `1a4f288`, top rebuilt from its
-  floorplan at `853cca1`), not from one `make signoff` of the release commit.
+Since release 1.0 the flow routes the trunk clock nets first and alone and holds them through the signal routing
+and the ECO (flow notes, section Trunk clock routing). The build of record Trunk routing build, made stage by stage
+in one build folder and not by one `make signoff`, reads:
+
+- Rule (a) at 5 segments on the engine (466 in release 1.0) and 0 on the top (22); rules (b) and (c) at 0. The
+  engine's row stays open in `signoff/pending`.
+- The top drop check passes on the routed top at 0.41% VDD and 0.38% VSS, with the cells' power spread evenly
+  (16.9 mW in all). Its failure on the release top came from the check's own network, which counted the timer's
+  default power of every cell on top of the power that it set.
+- The engine's `signoff` run gives SIGNOFF FAIL on three checks that release 1.0 passed, all from holding the trunk
+  as special wires while the other nets route. The router keeps no corner-to-corner spacing to a special wire
+  (`routing`: 12 places on M2 and M3 between a trunk wire and a signal wire; `drc`: one M3.S.6 marker), and one
+  signal net (`net3723`, 24 loads) came out 0.400 ns at SS against the 0.32 ns slew limit (`electrical`). Setup
+  reads +5.2 ps at SS and hold +7.6 ps at FF.
+- The top built on that engine reads setup +19.5 ps at SS and hold +17.0 ps at FF after its ECO, the same as a new
+  session on its database reads; flat timing passes at SS (setup +7.6 ps, hold +21.7 ps; `clk` skew 76.8 ps).
+  Its `signoff` run fails `lvs` on a short between VDD and the spine net `clock_spine_branch_west_net` on M5, at
+  the via stack over a branch buffer under an M5 supply strap, which the trunk stage left and held.
+- These failures stand in `signoff/pending` with their causes, so a run of this state gives SIGNOFF OPEN at best,
+  and the release bars fail. The last flow that signs off is that of release 1.0.
+
+Also open: paths through the register files, the power and the drop rest on the register files' typical-only
+views.
 
 ## RTL freeze
 

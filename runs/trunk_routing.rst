@@ -134,7 +134,10 @@ built the engine from synthesis in ``build/`` on the scripts of commit
 ``1d28af7`` (the stages up to the clock tree at 04:27 to 04:41, the trunk
 stage at 05:57 to 06:15, the signal routing twice, the last at 06:38 to
 07:00, the ECO to the views at 07:00 to 07:23). ``signoff run
-signoff/lzm_engine.toml --record`` then ran on it (07:23 to 07:35).
+signoff/lzm_engine.toml --record`` then ran on it (07:23 to 07:35) and
+replaced the engine's figures in ``runs/signoff.csv`` (release 1.0's are in
+that file's history), so that the next build of this flow is compared with
+this one.
 
 .. list-table::
    :header-rows: 1

@@ -113,7 +113,8 @@ Python 3.11 with `pytest` (installed by `.ci/run`). The ASAP7 kit is read from `
 | `make lzm_engine-gds lzm_engine-abstract` | the engine through the clock tree, global routing with repair, detailed routing and fill, the timing ECO and its Vt swaps, extraction, GDS and its views for the top |
 | `make lzm_top-gds` | the top through its clock tree, global routing with repair, the clock-net pass, detailed routing and fill, the timing ECO and its Vt swaps, extraction and GDS (after the engine's views) |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, runs `signoff` whole on each level and every own check, and lists each step's status (hours) |
-| `make handoff` | gathers GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make handoff` | gathers GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/`, with constraints of each mode and corner whose port delays are numbers |
+| `make handoff-timing` | times each level with its hand-off constraints alone, one mode and corner a session |
 | `make check-scan-shift` | the scan shift simulation through every chain of both levels (about eight minutes; `make check-scan-shift-cases` shows it failing on its bad cases) |
 | `make check-top-drop` | the top's static drop with each engine's current fed along its pins, from the top's routed database and the power of both levels' `signoff` runs; `signoff` ir feeds each engine at the middles of its pins instead (see Status) |
 | `python3 model/gen_cases.py` | writes the bench cases in `tests/cases/` from the reference model |

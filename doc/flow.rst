@@ -599,7 +599,11 @@ same way. A trunk net on a new or changed cell is routed again with the
 other nets on its cut guides, and a trunk net on a neighbouring cell keeps
 its wire. While held, a trunk wire carries no non-default rule, so the
 signal wires beside it keep the kit's spacing rather than the clock rule's
-double spacing.
+double spacing. The router checks no corner-to-corner spacing against a
+special wire either, so each held shape on M2 and above, and the metal of
+each held via there, is drawn 10 nm wider. Without the margin the engine's
+signal routing came within the corner spacing of the trunk at 14 places,
+and with it at none.
 
 After routing, ``flow/route.tcl`` runs ``scripts/check_rules.tcl`` on
 ``route_unfilled.odb`` and copies its rule (a) lines into the log.

@@ -242,7 +242,11 @@ proc clear_pin_access {} {
 
 # Hold the trunk nets: their wires become special wires that the router keeps and routes around,
 # and each wire is kept unattached until release_trunk_nets puts it back
-proc hold_trunk_nets {nets} {
+# The router checks no corner-to-corner spacing against special wires, so a held shape is drawn
+# a margin wider on M2 and above, with each via's metal as well. Without it the signal wires came
+# within the kit's corner spacing of the trunk at 14 places on the engine's routes, and at none
+# with the margin.
+proc hold_trunk_nets {nets {margin 10}} {
   set block [ord::get_db_block]
   set held [dict create]
   set shapes 0
@@ -254,8 +258,17 @@ proc hold_trunk_nets {nets} {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape - via x y
         odb::dbSBox_create $swire $via $x $y NONE
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
+          odb::dbSBox_create $swire $layer [expr {$x + [$box xMin] - $margin}] [expr {$y + [$box yMin] - $margin}] \
+            [expr {$x + [$box xMax] + $margin}] [expr {$y + [$box yMax] + $margin}] NONE
+          incr shapes
+        }
       } else {
-        odb::dbSBox_create $swire {*}$shape NONE
+        lassign $shape layer x0 y0 x1 y1
+        set grow [expr {[$layer getRoutingLevel] >= 2 ? $margin : 0}]
+        odb::dbSBox_create $swire $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}] NONE
       }
       incr shapes
     }

@@ -189,9 +189,15 @@ routes every net again, and this net came out longer. The clock arrives
 Two trials against the corner spacing did not land. Keeping the trunk nets
 as routed regular nets during the signal routing (no special wires) left no
 marker but let the router move them, and rule (a) rose to 111 segments on
-``route_unfilled.odb``. Drawing the held shapes 10 nm wider on M2 and above
-slowed the signal routing: it still had 11 markers after its 15th iteration
-when this record was written.
+``route_unfilled.odb``. Drawing the held shapes 10 nm wider on M2 and above, with
+the metal of each held via, made the signal routing slower to converge (11
+markers after its 12th iteration, 0 after its 16th, 08:16 to 08:47), and
+``signoff run --only routing`` on its ``route.odb``, taken as the final
+database, passed all 6 items, where the same run on this build's
+``route.odb`` found 14 corner spacing markers (1 on M2, 12 on M3, 1 on M5).
+Rule (a) on it read 1 segment. This margin is in the flow since commit
+after this record's builds; the ECO, Vt swaps and a whole ``signoff`` have
+not run with it.
 
 The ECO's reading now agrees with a new session's: the ECO read setup
 +2.3 ps at SS and hold +7.6 ps at FF after its routes, and the Vt swap stage,
@@ -251,6 +257,10 @@ cells. The ECO routed no trunk net again.
      - 65.8%, 10.368 um, 10.4%
      - 65.9%, 10.368 um, 11.1%
 
+The top drop check on ``final.odb`` with ``signoff``'s instance power passed
+at 10.72 mV (1.53%) VDD and 12.16 mV (1.74%) VSS, both at staging register
+files, with the engines at 0.31% and 0.27%.
+
 ``signoff run signoff/lzm_top.toml`` (08:25 on) found a short between VDD and
 ``clock_spine_branch_west_net`` (``lvs``). The trunk stage's first round had
 left it at (331.39, 24.69) um on M5, at the via stack over the spine's west
@@ -259,7 +269,18 @@ branch buffer under an M5 supply strap, with a spacing marker of
 east side. Held through the signal routing, the short reached the final top.
 A second round on the top's global routes (commit ``50d4b7b``) routed both
 nets again alone and kept both markers. Placing the branch buffers so that
-their pins lie between the M5 straps was not tried.
+their pins lie between the M5 straps was not tried. Its ``routing`` check
+also failed on the short, the two spacing markers at the east branch buffer,
+and two corner spacing markers on M3 between the held trunk and signal wires
+(for example ``_11600_`` and ``clock_engine_1_net`` at (322.443, 42.901) um).
+Its verdict was SIGNOFF FAIL with 26 checks passed and
+``routing``, ``drc``, ``lvs`` and ``levels`` failed (09:14). ``drc`` found
+four M3.S.6 corner markers of the held trunk, the M5 bend of the short
+(M5.AUX.3) and the two M5.S.1 markers at the east branch buffer; ``levels``
+failed on the engine's own FAIL. ``record`` passed (15 of 15 items against
+release 1.0's recorded top), as did ``slack``, ``clocks``, ``electrical``,
+``ir`` and ``power``. Flat timing at FF read setup +145.6 ps and hold
++7.6 ps, with skew 67.1 ps on ``clk`` and 15.1 ps on ``axil_clk``.
 
 Not run
 -------
@@ -268,6 +289,5 @@ Not run
   figures above come from the stages run one by one in one build folder.
 - The ECO, Vt swaps and ``signoff`` on an engine built with the 10 nm wider
   held shapes or with the regular trunk nets.
-- The top drop check on ``final.odb`` with ``signoff``'s instance power,
-  the scan shift simulation, the views against flat timing, and ``make
+- The scan shift simulation, the views against flat timing and ``make
   handoff`` on this build.

@@ -74,18 +74,23 @@ in one build folder and not by one `make signoff`, reads:
 
 - Rule (a) at 5 segments on the engine (466 in release 1.0) and 0 on the top (22); rules (b) and (c) at 0. The
   engine's row stays open in `signoff/pending`.
-- The top drop check passes on the routed top at 0.41% VDD and 0.38% VSS, with the cells' power spread evenly
-  (16.9 mW in all). Its failure on the release top came from the check's own network, which counted the timer's
-  default power of every cell on top of the power that it set.
-- The engine's `signoff` run gives SIGNOFF FAIL on three checks that release 1.0 passed, all from holding the trunk
-  as special wires while the other nets route. The router keeps no corner-to-corner spacing to a special wire
-  (`routing`: 12 places on M2 and M3 between a trunk wire and a signal wire; `drc`: one M3.S.6 marker), and one
-  signal net (`net3723`, 24 loads) came out 0.400 ns at SS against the 0.32 ns slew limit (`electrical`). Setup
-  reads +5.2 ps at SS and hold +7.6 ps at FF.
+- The top drop check passes. Its failure on the release top came from the check's own network, which counted the
+  timer's default power of every cell on top of the power that it set.
+- The engine's `signoff` run gives SIGNOFF FAIL on three checks that release 1.0 passed. The router keeps no
+  corner-to-corner spacing to the special wires that hold the trunk while the other nets route (`routing`: 12
+  places on M2 and M3 between a trunk wire and a signal wire; `drc`: one M3.S.6 marker), and one signal net
+  (`net3723`, 24 loads) came out 0.400 ns at SS against the 0.32 ns slew limit (`electrical`). Setup reads
+  +5.2 ps at SS and hold +7.6 ps at FF. The held shapes are now drawn 10 nm wider: on the engine's signal routing
+  stage that left no corner spacing marker (`signoff` routing passes on its `route.odb`, against 14 markers
+  without), with rule (a) at 1. That change has not yet run through the ECO and a whole `signoff`.
 - The top built on that engine reads setup +19.5 ps at SS and hold +17.0 ps at FF after its ECO, the same as a new
   session on its database reads; flat timing passes at SS (setup +7.6 ps, hold +21.7 ps; `clk` skew 76.8 ps).
   Its `signoff` run fails `lvs` on a short between VDD and the spine net `clock_spine_branch_west_net` on M5, at
-  the via stack over a branch buffer under an M5 supply strap, which the trunk stage left and held.
+  the via stack over a branch buffer under an M5 supply strap, which the trunk stage left and held, and `routing`
+  on that short, two spacing markers at the east branch buffer and two corner spacing markers of the held trunk.
+  Its `signoff` verdict is SIGNOFF FAIL (26 checks passed; `routing`, `drc`, `lvs`, and `levels` on the engine's
+  FAIL). The top drop check passes on its final database with `signoff`'s instance power at 1.53% VDD and 1.74%
+  VSS.
 - These failures stand in `signoff/pending` with their causes, so a run of this state gives SIGNOFF OPEN at best,
   and the release bars fail. The last flow that signs off is that of release 1.0.
 

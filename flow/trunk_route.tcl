@@ -165,7 +165,7 @@ proc trunk_nets_in_markers {report nets} {
   return [dict values $found]
 }
 
-# Shapes of a routed wire: segments and patches as {layer x0 y0 x1 y1}, vias as {via VIA x y}
+# Shapes of a routed wire: segments as {layer x0 y0 x1 y1}, vias as {via VIA x y}
 proc wire_shapes {wire} {
   set shapes {}
   set iterator [odb::dbWirePathItr]

@@ -195,9 +195,9 @@ markers after its 12th iteration, 0 after its 16th, 08:16 to 08:47), and
 ``signoff run --only routing`` on its ``route.odb``, taken as the final
 database, passed all 6 items, where the same run on this build's
 ``route.odb`` found 14 corner spacing markers (1 on M2, 12 on M3, 1 on M5).
-Rule (a) on it read 1 segment. This margin is in the flow since commit
-after this record's builds; the ECO, Vt swaps and a whole ``signoff`` have
-not run with it.
+Rule (a) on it read 1 segment. This margin is in the flow since commit ``c1a7653``, after
+this record's builds; the ECO, Vt swaps and a whole ``signoff`` have not run
+with it.
 
 The ECO's reading now agrees with a new session's: the ECO read setup
 +2.3 ps at SS and hold +7.6 ps at FF after its routes, and the Vt swap stage,

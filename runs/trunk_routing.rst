@@ -86,7 +86,7 @@ rule (a) with ``scripts/check_rules.tcl`` on the result.
    * - Trial
      - Router markers left
      - Rule (a) segments (trunk alone)
-     - Finding
+     - What it showed
    * - Blockages flush with the trunk cells on M2 to M4, two iterations
      - 394, 374 of them spacing to a blockage
      - 56

@@ -84,13 +84,13 @@ in one build folder and not by one `make signoff`, reads:
   stage that left no corner spacing marker (`signoff` routing passes on its `route.odb`, against 14 markers
   without), with rule (a) at 1. That change has not yet run through the ECO and a whole `signoff`.
 - The top built on that engine reads setup +19.5 ps at SS and hold +17.0 ps at FF after its ECO, the same as a new
-  session on its database reads; flat timing passes at SS (setup +7.6 ps, hold +21.7 ps; `clk` skew 76.8 ps).
-  Its `signoff` run fails `lvs` on a short between VDD and the spine net `clock_spine_branch_west_net` on M5, at
-  the via stack over a branch buffer under an M5 supply strap, which the trunk stage left and held, and `routing`
-  on that short, two spacing markers at the east branch buffer and two corner spacing markers of the held trunk.
-  Its `signoff` verdict is SIGNOFF FAIL (26 checks passed; `routing`, `drc`, `lvs`, and `levels` on the engine's
-  FAIL). The top drop check passes on its final database with `signoff`'s instance power at 1.53% VDD and 1.74%
-  VSS.
+  session on its database reads. Flat timing passes at SS (setup +7.6 ps, hold +21.7 ps, `clk` skew 76.8 ps) and
+  at FF (+145.6 ps, +7.6 ps, 67.1 ps). Its `signoff` run gives SIGNOFF FAIL with 26 checks passed. `lvs` fails on
+  a short between VDD and the spine net `clock_spine_branch_west_net` on M5, at the via stack over a branch buffer
+  under an M5 supply strap, which the trunk stage left and held. `routing` and `drc` fail on that short, on two
+  spacing markers at the east branch buffer and on corner spacing markers of the held trunk, and `levels` on the
+  engine's FAIL. The top drop check passes on its final database with `signoff`'s instance power at 1.53% VDD and
+  1.74% VSS.
 - These failures stand in `signoff/pending` with their causes, so a run of this state gives SIGNOFF OPEN at best,
   and the release bars fail. The last flow that signs off is that of release 1.0.
 

@@ -519,10 +519,11 @@ can assert either alone at any time, and no order between them is needed.
      - Every beat, qword and token word in flight is dropped, and the
        engines, staging buffers and statistics are cleared.
        ``s_axis_tready`` and every ``tokK_valid`` are low from the cycle
-       after the first edge that samples ``rst_n`` low. After ``rst_n``
-       rises, ``s_axis_tready`` rises within two cycles, and each engine
-       clears its dictionary for 128 cycles before tokens appear. The
-       AXI4-Lite slave keeps serving, and STATUS shows the reset.
+       after the first edge that samples ``rst_n`` low. ``s_axis_tready`` is
+       high after edge R1, the first edge that samples ``rst_n`` high, and
+       each engine clears its dictionary for 128 cycles before tokens
+       appear. The AXI4-Lite slave keeps serving, and STATUS shows the
+       reset.
    * - ``s_axil_aresetn``
      - ``axil_clk``, 1.0 ns input delay
      - The registers return to their reset values, a pending response is

@@ -122,6 +122,12 @@ and the data is held until it is taken. ``tokK_ready`` may be held low for any
 time without loss, and the words depend only on the bytes sent to the engine
 since the end of its last reset, never on ready or valid timing.
 
+The word of the last qword of a beat without TLAST waits for the next beat of
+its stream, whose first five bytes its window holds. With every
+``tokK_ready`` high and the block otherwise idle, a 32-byte TLAST beat taken
+at edge A shows its four words after edges A+14 to A+17, and a word that
+waited shows after edge B+14, where B takes the next beat.
+
 AXI4-Lite slave (``s_axil_aclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -219,7 +225,10 @@ written in SCRATCH and is otherwise ignored.
      - 0
      - Writing 1 to bit 0 clears the statistics of every engine. Reads as 0.
        The clear passes one ``clk`` register beside each engine on its way
-       to the engine's counters.
+       to the engine's counters: a write taken at edge c is seen by every
+       engine's ``cfg_stat_clear`` in the cycles that end at edges c+2 and
+       c+3, so the events up to edge c+3 are lost and those from edge c+4
+       on are counted.
    * - 0x00C
      - STATUS
      - RO
@@ -229,7 +238,9 @@ written in SCRATCH and is otherwise ignored.
        ``k`` idle (nothing held for the engine anywhere: input skid
        register, staging buffer, engine and token skid buffer; high from the
        first cycle of a core reset), ``[8]`` core reset in progress (the
-       registered ``rst_n`` is low).
+       registered ``rst_n`` is low), ``[31:9]`` 0. Bit ``k`` of ``[3:0]`` is
+       set for every read taken at edge R1+130 or later, R1 being the first
+       ``clk`` edge that samples ``rst_n`` high.
    * - 0x010
      - SCRATCH
      - RW
@@ -264,10 +275,10 @@ written in SCRATCH and is otherwise ignored.
 The statistics are 32-bit counters that wrap. They count in the ``clk``
 domain inside each engine and are reset by ``rst_n`` and by the clear bit,
 not by ``s_axil_aresetn``. Each engine's selected counter passes through one
-``clk`` register beside the engine on its way to the read, so a read returns
-the counter as it was one ``clk`` cycle before the edge that takes the read. The word of an empty qword adds one to WORDS_OUT and to
-STREAMS and nothing to BYTES_IN, MATCHES or UNMATCHED, because it holds no
-byte and makes no lookup.
+``clk`` register beside the engine on its way to the read, so a read taken at
+edge E returns the counter as it stood after edge E-2 (``clk`` edges). The
+word of an empty qword adds one to WORDS_OUT and to STREAMS and nothing to
+BYTES_IN, MATCHES or UNMATCHED, because it holds no byte and makes no lookup.
 
 STATUS bit 8 is also read as it was at the edge that takes the read. Bits
 ``[7:0]`` pass through one ``clk`` register on their way from the engines, so
@@ -338,7 +349,8 @@ Its parameter ``BANKS`` (default 8) is never overridden.
      - Core clock and synchronous reset (active low).
    * - ``in_valid``, ``in_ready``
      - in, out
-     - Qword handshake. ``in_ready`` is driven from a register.
+     - Qword handshake. ``in_ready`` is driven from a register. ``in_valid``
+       stays high until the qword is taken.
    * - ``in_data[63:0]``
      - in
      - Bytes 0 to 7 of the window, byte ``i`` in ``[8i+7:8i]``.
@@ -370,11 +382,16 @@ Its parameter ``BANKS`` (default 8) is never overridden.
      - The dictionary clear after reset has finished.
    * - ``stat_idle``
      - out
-     - No qword or word is in the engine.
+     - No qword or word is in the engine: high after an edge when every
+       qword taken up to that edge has left as a word (so also in reset and
+       in the clear).
    * - ``stat_bytes[31:0]``, ``stat_words[31:0]``, ``stat_matches[31:0]``,
        ``stat_unmatched[31:0]``, ``stat_streams[31:0]``
      - out
-     - Statistics counters (section Registers).
+     - Statistics counters (section Registers). A qword taken at edge t is
+       counted in BYTES_IN after edge t+1, in UNMATCHED after t+5 and in
+       MATCHES after t+9, and a word taken at ``out_*`` at edge u in
+       WORDS_OUT and STREAMS after u+1.
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
      - Four scan chains.
@@ -407,25 +424,27 @@ Reset behaviour
   statistics are zeroed. ``s_axis_tready`` and every ``tokK_valid`` are low
   while ``rst_n`` is low. ``rst_n`` is registered once at the pins, so
   ``s_axis_tready`` falls one cycle after ``rst_n`` falls: a beat taken at the
-  edge that first samples ``rst_n`` low is dropped with the rest. After
-  ``rst_n`` rises, ``s_axis_tready`` rises within two cycles and beats are
-  buffered while each engine clears its dictionary for 128 cycles; tokens
-  appear after that. The AXI4-Lite slave keeps serving, and STATUS shows the
-  reset and the engines not initialised.
+  edge that first samples ``rst_n`` low is dropped with the rest.
+  ``s_axis_tready`` is high after edge R1, the first edge that samples
+  ``rst_n`` high, and beats are buffered while each engine clears its
+  dictionary for 128 cycles; tokens appear after that. The AXI4-Lite slave
+  keeps serving, and STATUS shows the reset and the engines not initialised.
 
 ``s_axil_aresetn`` alone:
   The AXI4-Lite slave returns to its reset values (SCRATCH is zero), a
   pending response is dropped, and AWREADY, WREADY and ARREADY are low while
   ``s_axil_aresetn`` is low. It is registered once at the pins, so a transfer
-  taken at the edge that first samples it low is dropped without a response.
+  taken at the edge that first samples it low is dropped without a response,
+  and a write taken there is not performed.
   Streams, tokens and statistics are not disturbed.
 
 Engine ``rst_n``:
   Same as the core reset for that engine: ``in_ready`` and ``out_valid`` are
   low while it is low and during the 128-cycle clear after it, and the next
   qword is the first of a stream. Counting the first edge that samples
-  ``rst_n`` high as edge 0, ``in_ready`` is high after edge 128, so the first
-  qword can be taken at edge 129.
+  ``rst_n`` high as edge 0, ``in_ready`` is high after edge 128 and
+  ``stat_init_done`` after edge 127, so the first qword can be taken at edge
+  129.
 
 Collisions
 ----------

@@ -784,13 +784,14 @@ The figure is the sum of the byte count fields of the token
 words transferred on all four ``tokK`` ports (``tokK_valid`` and
 ``tokK_ready`` high) inside a window, divided by the cycles of the window.
 
-The window opens at the edge at which the last engine returns the word of the
-last qword of its first beat, and closes at the edge that takes the last beat
-of the case. In it every engine has taken its first beat and has more beats
-coming, the input offers a beat in every cycle, and every ``tokK_ready`` is
-high. The fourth qword of a beat waits for the next beat of its engine, so an
-engine that starts with an empty buffer loses one cycle on its first beat and
-none after it. The window therefore leaves the first beat out.
+The window opens at the edge that takes the word of the last qword of the
+last engine's first beat without TLAST, and closes at the edge that takes the
+last beat of the case. In it every engine has taken its first beat and has
+more beats coming, the input offers a beat in every cycle, and every
+``tokK_ready`` is high. The fourth qword of a beat without TLAST waits for
+the next beat of its engine, so an engine that starts with an empty buffer
+loses one cycle on its first beat without TLAST and none after it. The
+window therefore leaves that beat out.
 
 The workload gives every engine four text streams of 2,560 to 5,888 bytes,
 all in whole beats, so that short TLAST beats do not lower the rate, and each

@@ -97,10 +97,10 @@ lzm_engine-route: build/lzm_engine/route.odb
 build/lzm_engine/cts.odb: build/lzm_engine/detail.odb flow/cts.tcl flow/trunk_place.tcl flow/mirror.tcl flow/mirror_session.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
 	$(call run_step,lzm_engine,cts,LEVEL=lzm_engine $(OPENROAD) flow/cts.tcl)
 
-build/lzm_engine/global_route.odb: build/lzm_engine/cts.odb flow/global_route.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
-	$(call run_step,lzm_engine,global_route,LEVEL=lzm_engine $(OPENROAD) flow/global_route.tcl)
+build/lzm_engine/global_route.odb build/lzm_engine/route.guide &: build/lzm_engine/cts.odb flow/global_route.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
+	$(call run_step,lzm_engine,global_route,LEVEL=lzm_engine $(OPENROAD) flow/global_route.tcl,build/lzm_engine/global_route.odb build/lzm_engine/route.guide)
 
-build/lzm_engine/route_trunk.odb build/lzm_engine/route_clipped.guide &: build/lzm_engine/global_route.odb flow/route_trunk.tcl flow/route_trunk_again.tcl \
+build/lzm_engine/route_trunk.odb build/lzm_engine/route_clipped.guide &: build/lzm_engine/global_route.odb build/lzm_engine/route.guide flow/route_trunk.tcl flow/route_trunk_again.tcl \
   flow/trunk_guides.tcl flow/trunk_route.tcl $(RULES) $(COMMON) constraints/lzm_engine_func.sdc
 	$(call run_step,lzm_engine,route_trunk,LEVEL=lzm_engine $(OPENROAD) flow/route_trunk.tcl,build/lzm_engine/route_trunk.odb build/lzm_engine/route_clipped.guide)
 

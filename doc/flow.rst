@@ -614,7 +614,14 @@ double spacing. The router checks no corner-to-corner spacing against a
 special wire either, so each held shape on M2 and above, and the metal of
 each held via there, is drawn 10 nm wider. Without the margin the engine's
 signal routing came within the corner spacing of the trunk at 14 places,
-and with it at none.
+and with it at none. Nor does the router see a held shape's line ends once
+it is wider than the layer's end-of-line width, and with the 10 nm margin
+alone a signal wire on engine E1 came 28 nm from a trunk wire's end on M2,
+inside the 31 nm end-of-line keep-out (3 keep-out and 1 spacing marker at
+sign-off, run record Trunk closure trials). A shape narrower than that width
+is therefore grown on every side, and a wider one at its ends, by the
+keep-out's reach less the layer's spacing plus 1 nm where that exceeds
+10 nm: 14 nm on M2 and M3, 25 on M4 and M5, 17 on M6 and M7.
 
 Since the trunk cells' pins reach the clock layers only inside their own
 outlines, a trunk cell under a supply strap of the highest blocked layer
@@ -633,9 +640,9 @@ cells, a cell is clear when its outline, widened by the M5 spacing and one
 M5 width, crosses no M5 strap: on the trunk routing build's placement 12 of
 18 trunk cells moved, by 0.05 to 0.81 um, and the rebuilt top's ``lvs`` and
 ``routing`` passed (run record Trunk closure trials). In the engine, where
-M5 is a clock layer, a cell is clear when M5 has a track for each of its
-trunk pins inside its outline; that moved ``clkload16`` alone by 0.054 um on
-the same build's placement, and no engine has been routed with it yet.
+M5 is a clock layer, a cell is clear when M5 has a track of its grid for
+each of its trunk pins inside its outline, with the trunk rule's spacing
+(48 nm) and half a wire from every strap.
 
 After routing, ``flow/route.tcl`` runs ``scripts/check_rules.tcl`` on
 ``route_unfilled.odb`` and copies its rule (a) lines into the log.
@@ -685,7 +692,9 @@ that the routed parasitics call for:
    on ``EST-0104``. The scan enable's buffer tree is left out: it is held
    constant in both modes, where sign-off reads no slew on it.
 #. Slews are repaired on the extracted parasitics (5% margin), with the
-   scan enable's case analysis lifted.
+   scan enable's case analysis lifted. A net that the repair resizes then
+   reads estimated parasitics, which run short of its routed wire, so the
+   routed parasitics are read again and the repair runs a second time.
 
 It then repairs hold (margin 8 ps, which leaves room for flat timing, where
 hold inside a block reads a few ps worse than the block alone) and setup

@@ -289,6 +289,13 @@ foreach corner {SS FF} { read_spef -corner $corner $build_dir/route.spef }
 unset_case_analysis [get_ports scan_en]
 
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
+# A net that the repair resized reads estimated parasitics, which run short of its routed wire:
+# u_front.g_bank[4].u_arbiter.select1[6], 314.5 ps on the routed parasitics, was resized on them and
+# read 321.6 ps at sign-off (run record Trunk closure trials). Its routed parasitics are read again
+# (the repair's new nets estimated first, as after the split) and the repair runs once more.
+estimate_parasitics -placement
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/route.spef }
+repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 
 set_case_analysis 0 [get_ports scan_en]
 

@@ -12,9 +12,9 @@
 # Each such cell moves along its row to the nearest site that clears it, and is then locked while
 # the others are legalized around it. At the top, where M5 is blocked outside the cells, a cell is
 # clear when its outline, widened by the M5 spacing and one M5 width, crosses no strap. In the
-# engine, where M5 is a clock layer, a cell is clear when M5 has a track for each of its trunk pins
-# inside its outline, a spacing and half a wire from every strap; the stricter test would move 40
-# of the engine's 616 trunk cells, the leaf buffers among them, where this one moves clkload16.
+# engine, where M5 is a clock layer, a cell is clear when M5 has a track of its grid for each of its
+# trunk pins inside its outline, the trunk rule's spacing (not the layer's) and half a wire from
+# every strap, since the trunk wire keeps the rule's spacing.
 # Only vertical straps are looked at, since a move along the row clears only those.
 
 # Supply strap x ranges on a vertical layer, as {xMin xMax yMin yMax} in database units
@@ -33,11 +33,29 @@ proc supply_strap_boxes {layer_name} {
   return $boxes
 }
 
+# Spacing of the clock trunk rule on a layer, or the layer's own where the rule is not yet made
+proc trunk_spacing {layer} {
+  set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+  if {$rule ne "NULL"} {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} { return [expr {max([$layer getSpacing], [$layer_rule getSpacing])}] }
+  }
+  return [$layer getSpacing]
+}
+
+# Track positions of a vertical layer's grid
+proc track_positions {layer} {
+  foreach grid [[ord::get_db_block] getTrackGrids] {
+    if {[$grid getTechLayer] eq $layer} { return [$grid getGridX] }
+  }
+  error "no track grid on [$layer getName]"
+}
+
 # Number of the layer's tracks in the x range from left to right, in the y range from bottom to
-# top, where a via landing keeps the spacing from every strap box
-proc free_tracks {boxes left right bottom top layer} {
+# top, whose wire keeps the spacing from every strap box
+proc free_tracks {boxes left right bottom top layer spacing tracks} {
   set half [expr {[$layer getWidth] / 2}]
-  set keep [expr {[$layer getSpacing] + $half}]
+  set keep [expr {$spacing + $half}]
   set free [list [list [expr {$left + $half}] [expr {$right - $half}]]]
   foreach box $boxes {
     lassign $box x0 x1 y0 y1
@@ -53,20 +71,22 @@ proc free_tracks {boxes left right bottom top layer} {
     }
     set free $next
   }
-  set pitch [$layer getPitch]
   set count 0
-  foreach interval $free {
-    lassign $interval a b
-    if {$b >= $a} { incr count [expr {($b - $a) / $pitch + 1}] }
+  foreach x $tracks {
+    if {$x < $left || $x > $right} continue
+    foreach interval $free {
+      lassign $interval a b
+      if {$x >= $a && $x <= $b} { incr count; break }
+    }
   }
   return $count
 }
 
 # Whether a cell from left to right and bottom to top is clear of the straps: its whole outline
 # widened by the clearance, or a track for each of its trunk pins
-proc clear_of_straps {boxes left right bottom top layer whole clearance pins} {
+proc clear_of_straps {boxes left right bottom top layer whole clearance pins spacing tracks} {
   if {$whole} { return [expr {![meets_strap $boxes [expr {$left - $clearance}] [expr {$right + $clearance}] $bottom $top]}] }
-  return [expr {[free_tracks $boxes $left $right $bottom $top $layer] >= $pins}]
+  return [expr {[free_tracks $boxes $left $right $bottom $top $layer $spacing $tracks] >= $pins}]
 }
 
 # Whether the x range from left to right, in the y range from bottom to top, meets one of the boxes
@@ -95,6 +115,8 @@ proc clear_trunk_cells_of_straps {insts layer_name whole {reach 60}} {
   set trunk_names [dict create]
   foreach net [clock_trunk_nets] { dict set trunk_names [$net getName] 1 }
   set boxes [supply_strap_boxes $layer_name]
+  set spacing [trunk_spacing $layer]
+  set tracks [expr {$whole ? {} : [track_positions $layer]}]
   set site [[lindex [$block getRows] 0] getSite]
   set step [$site getWidth]
   set rows [lmap row [$block getRows] {
@@ -111,7 +133,7 @@ proc clear_trunk_cells_of_straps {insts layer_name whole {reach 60}} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [dict exists $trunk_names [[$iterm getNet] getName]]} { incr pins }
     }
-    if {[clear_of_straps $boxes [$box xMin] [$box xMax] $bottom $top $layer $whole $clearance $pins]} continue
+    if {[clear_of_straps $boxes [$box xMin] [$box xMax] $bottom $top $layer $whole $clearance $pins $spacing $tracks]} continue
     # Fixed cells (taps, macros) are obstacles for the cell's own outline
     set obstacles {}
     foreach other [$block getInsts] {
@@ -128,7 +150,7 @@ proc clear_trunk_cells_of_straps {insts layer_name whole {reach 60}} {
         set left [expr {[$box xMin] + $shift}]
         set right [expr {[$box xMax] + $shift}]
         if {[in_row $rows $left $right $bottom]
-            && [clear_of_straps $boxes $left $right $bottom $top $layer $whole $clearance $pins]
+            && [clear_of_straps $boxes $left $right $bottom $top $layer $whole $clearance $pins $spacing $tracks]
             && ![meets_strap $obstacles $left $right $bottom $top]} {
           lassign [$inst getLocation] x y
           $inst setLocation [expr {$x + $shift}] $y

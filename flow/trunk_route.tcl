@@ -246,6 +246,35 @@ proc clear_pin_access {} {
 # a margin wider on M2 and above, with each via's metal as well. Without it the signal wires came
 # within the kit's corner spacing of the trunk at 14 places on the engine's routes, and at none
 # with the margin.
+# Nor does it see a held shape's line ends: widened past the layer's end-of-line width, a shape
+# has none, and a signal wire came within the end-of-line keep-out of a trunk wire's real end on
+# M2 (engine E1: 3 keep-out and 1 spacing marker on 31 nm of reach, where the margin kept 28).
+# So a shape narrower than that width is grown on every side, and a wider one at its ends, by the
+# keep-out's reach past the layer's spacing, where that exceeds the margin.
+# A held shape's box: grown by the margin, and by the layer's end-of-line reach where that is more
+# (on every side of a shape narrower than the end-of-line width, at the ends of a wider one)
+proc held_box {layer x0 y0 x1 y1 margin} {
+  set reach $margin
+  set eol_width 0
+  foreach rule [$layer getTechLayerEolKeepOutRules] {
+    set reach [expr {max($reach, [$rule getForwardExt] - [$layer getSpacing] + 1)}]
+    set eol_width [expr {max($eol_width, [$rule getEolWidth])}]
+  }
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  if {min($width, $height) < $eol_width || $width == $height} {
+    set grow_x $reach
+    set grow_y $reach
+  } elseif {$width > $height} {
+    set grow_x $reach
+    set grow_y $margin
+  } else {
+    set grow_x $margin
+    set grow_y $reach
+  }
+  return [list [expr {$x0 - $grow_x}] [expr {$y0 - $grow_y}] [expr {$x1 + $grow_x}] [expr {$y1 + $grow_y}]]
+}
+
 proc hold_trunk_nets {nets {margin 10}} {
   set block [ord::get_db_block]
   set held [dict create]
@@ -261,14 +290,17 @@ proc hold_trunk_nets {nets {margin 10}} {
         foreach box [$via getBoxes] {
           set layer [$box getTechLayer]
           if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
-          odb::dbSBox_create $swire $layer [expr {$x + [$box xMin] - $margin}] [expr {$y + [$box yMin] - $margin}] \
-            [expr {$x + [$box xMax] + $margin}] [expr {$y + [$box yMax] + $margin}] NONE
+          odb::dbSBox_create $swire $layer {*}[held_box $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $margin] NONE
           incr shapes
         }
       } else {
         lassign $shape layer x0 y0 x1 y1
-        set grow [expr {[$layer getRoutingLevel] >= 2 ? $margin : 0}]
-        odb::dbSBox_create $swire $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}] NONE
+        if {[$layer getRoutingLevel] >= 2} {
+          odb::dbSBox_create $swire $layer {*}[held_box $layer $x0 $y0 $x1 $y1 $margin] NONE
+        } else {
+          odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+        }
       }
       incr shapes
     }

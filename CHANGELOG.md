@@ -25,7 +25,12 @@ one commit has run `make signoff` whole.
   then passed `lvs` and `routing` (run record Trunk closure trials).
 - The engine's tree stage moves each leaf buffer with no register within 12 um to its registers' centre, so that the
   ECO no longer splits such leaves into nets above the last buffer level.
-- The ECO splits a signal net whose far loads still read over the slew limit less its margin after `repair_design`.
+- The ECO splits a signal net whose far loads read over the slew limit less its margin on the routed parasitics,
+  ahead of `repair_design`, and runs `repair_design` a second time on the routed parasitics read again.
+- Held trunk shapes are grown by the layer's end-of-line keep-out reach (14 nm on M2 and M3), so that signal wires
+  keep the keep-out from a trunk wire's real line end.
+- The engine's trunk cell test counts M5 tracks of the grid at the trunk rule's spacing from the straps.
+- `route.guide` is an output of the engine's global route stage and an input of the trunk stage.
 
 ## 1.0
 

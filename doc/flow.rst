@@ -585,7 +585,14 @@ check. ``flow/route_trunk.tcl`` works in this order:
    layer's spacing from a cell, because the router keeps that spacing from a
    blockage too. A thin blockage also runs along every cell edge that lies
    within a wire and two spacings of another open cell, so that no wire
-   crosses from one cell into the next.
+   crosses from one cell into the next. Inside the cells, M2 is blocked
+   36 nm around the M1 shapes of every pin on no trunk net (a clock gate's
+   enable and test enable, a leaf buffer's output), so that the trunk ends
+   clear of the M2 line ends that the signal routing then puts on those
+   pins: on the engine of the clean build of commit ``de96917`` the trunk's
+   stub to the token FIFO output gate's clock pin began 18 nm from the end
+   of the enable net's M2, within M2's 31 nm end-to-end spacing, and the
+   signal routing kept a short there.
 #. A net that still leaves its own cells below the clock layers, for example
    on M4 inside another trunk net's open cell, or that a marker between two
    nets names in the router's report, is routed again in a later session

@@ -29,7 +29,7 @@ proc outline_outside {boxes} {
 
 # Block the layers between the first routing layer and the clock layers outside the trunk nets'
 # cells and pins, so that the trunk leaves a cell only as a via stack over it
-proc block_below_clock_layers {nets} {
+proc block_below_clock_layers {nets {pin_keep 36}} {
   global clock_layers level
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
@@ -78,12 +78,56 @@ proc block_below_clock_layers {nets} {
         }
       }
     }
+    # On M2, keep the trunk off the other pins of its own cells (see signal_pin_boxes)
+    if {$layer_level == 2} { lappend rectangles {*}[signal_pin_boxes $nets $pin_keep] }
     foreach rectangle [lsort -unique $rectangles] {
       lappend blockages [odb::dbObstruction_create $block $layer {*}$rectangle]
     }
   }
   puts "Trunk blockages: [llength $blockages] rectangles on [expr {$bottom_level - 2}] layers around [llength $openings] openings"
   return $blockages
+}
+
+# The M1 shapes of the pins of the trunk nets' cells that are on no trunk net (a clock gate's
+# enable and test enable, a leaf buffer's output), each grown by keep. The trunk is routed first
+# and alone, and the signal router must then reach these pins around the held trunk: on the clean
+# build of the engine closure fixes, the trunk's M2 stub to the clock pin of the token FIFO's output
+# gate began 18 nm from the end of u_token_fifo.out_load's M2 at the gate's enable, within the
+# end-of-line spacing of M2 (31 nm), and the signal routing kept a short there. Blocked on M2 so,
+# the trunk ends at least keep plus the M2 spacing from such a pin.
+proc signal_pin_boxes {nets keep} {
+  set trunk [dict create]
+  foreach net $nets { dict set trunk [$net getName] 1 }
+  set cells [dict create]
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} { dict set cells [$inst getName] $inst }
+    }
+  }
+  set boxes {}
+  dict for {name inst} $cells {
+    set cell_box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} { error "trunk cell $name has orientation $orient" }
+    set flip_x [expr {$orient in {MY R180}}]
+    set flip_y [expr {$orient in {MX R180}}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $trunk [$net getName]]} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] ne "M1"} continue
+          set x0 [expr {$flip_x ? [$cell_box xMax] - [$shape xMax] : [$cell_box xMin] + [$shape xMin]}]
+          set x1 [expr {$flip_x ? [$cell_box xMax] - [$shape xMin] : [$cell_box xMin] + [$shape xMax]}]
+          set y0 [expr {$flip_y ? [$cell_box yMax] - [$shape yMax] : [$cell_box yMin] + [$shape yMin]}]
+          set y1 [expr {$flip_y ? [$cell_box yMax] - [$shape yMin] : [$cell_box yMin] + [$shape yMax]}]
+          lappend boxes [list [expr {$x0 - $keep}] [expr {$y0 - $keep}] [expr {$x1 + $keep}] [expr {$y1 + $keep}]]
+        }
+      }
+    }
+  }
+  return $boxes
 }
 
 # Route the trunk nets in detail with every other signal net set aside as special, on their own

@@ -437,3 +437,21 @@ database and commit.
      - ``signoff`` routing 4 markers on M2, drc clean
      - -
      - 1 / 0 / 0
+   * - Engine closure fixes, build B0 (Engine closure fixes, commit ``8b1fe5d``)
+     - ``lzm_engine``
+     - ECO started; stopped
+     - -24.9 / -56.3 routed
+     - +1.3 at FF routed
+     - 0
+     - route stage: rule (a) 1 segment
+     - -
+     - 1 / - / - (route stage)
+   * - Engine closure fixes, build B1 (Engine closure fixes, commit ``de96917``)
+     - ``lzm_engine``
+     - ECO's detailed routing; stopped
+     - -23.8 / -39.3 routed
+     - +1.4 at FF routed
+     - 0
+     - route stage: 1 router marker (M2 short at the token FIFO's output gate)
+     - -
+     - 0 / - / - (route stage)

@@ -31,6 +31,8 @@ one commit has run `make signoff` whole.
   keep the keep-out from a trunk wire's real line end.
 - The engine's trunk cell test counts M5 tracks of the grid at the trunk rule's spacing from the straps.
 - `route.guide` is an output of the engine's global route stage and an input of the trunk stage.
+- The trunk stage blocks M2 36 nm around the pins of its cells that are on no trunk net, so that the trunk ends clear
+  of the signal wires' line ends there (run record Engine closure fixes).
 
 ## 1.0
 

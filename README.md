@@ -104,10 +104,22 @@ The trials of record Trunk closure trials, each made stage by stage in a scratch
   trunk net and a signal net, `electrical` 2 pins at 0.3216 ns against 0.32, and rule (a) 1 segment (at the dummy
   load `clkload16` under an M5 strap; the engine's tree stage now moves it). Setup +7.2 ps at SS, hold +7.9 ps at
   FF (`signoff` figures).
-- The ECO's signal split now runs ahead of `repair_design`; on the engine's routed database it split 6 nets and
-  reached detailed routing, which had not ended when the run stopped (no routed result, no `signoff` run).
-- The open items stand in `signoff/pending`; no build of one commit has yet run `make signoff` whole since
-  release 1.0.
+- Top T1's 2 M3.S.6 markers lie inside the outlines of engines 0 and 3, which hold the Trunk routing build's
+  engine.
+
+Record Engine closure fixes: `make signoff` from an empty build folder, on commit `8b1fe5d` and then on `de96917`,
+each stopped in the engine's ECO; neither reached a `signoff` run.
+
+- On `8b1fe5d` rule (a) stayed at 1 segment at `clkload16`, whose one M5 track lay 39 nm from a strap, under the
+  trunk rule's 48 nm. The tree stage's test now counts grid tracks at the trunk rule's spacing: on `de96917` the
+  trunk stage and the route stage read rule (a) 0.
+- The held trunk shapes are now grown by the end-of-line keep-out's reach (14 nm on M2). The signal router on
+  `de96917` then kept one M2 short where the engine E1 markers had been: the trunk's via stack at the token FIFO's
+  output clock gate ended 18 nm from the gate enable's M2 on the same track. The trunk stage now blocks M2 around
+  the pins of its cells that are on no trunk net; an engine trial with that fix is in the record.
+- The ECO now runs `repair_design` a second time on the routed parasitics read again (for `select1[6]`).
+- The open items stand in `signoff/pending`; no build of one commit has run `make signoff` whole since release
+  1.0.
 
 Also open: paths through the register files, the power and the drop rest on the register files' typical-only
 views.

@@ -70,3 +70,46 @@ inside the trunk cells 36 nm around the M1 shapes of every pin on no trunk
 net (the clock gates' enable and test enable, the leaf buffers' outputs),
 so that the trunk ends at least 54 nm from such a pin (flow notes, section
 Trunk clock routing).
+
+Trial T2: the M2 pin blockage
+-----------------------------
+
+The engine from B1's global route (its stages up to there kept by their
+digests) with the trunk stage of the commit of this record, in a scratch
+build folder (from 02:16):
+
+- Trunk stage: 8,618 blockage rectangles in the first round (7,141 without
+  the pin blockage); 6 nets outside their own cells after round 1, 3 after
+  round 2, 0 after round 3.
+- Route stage (02:42 to 03:15): the detailed router reached 0 markers in its
+  25th iteration (2 on M3 from the 17th to the 24th); rule (a) 0.
+- ECO (03:16 to 03:54): setup -25.8 / -33.0 ps at SS and hold
+  +1.3 ps at FF before it; 0 clock nets and 8 signal nets split (``_03600_``
+  318.9 ps, ``_07289_`` 305.2, ``_10184_`` 312.0, ``_11029_`` 312.7,
+  ``_13104_`` 356.7, ``_13787_`` 348.9, ``_14482_`` 308.5, ``_16094_``
+  321.0). The first ``repair_design`` found 9 slew violations (2 resized,
+  4 buffers in 11 nets); the second, on the routed parasitics read again,
+  found 6 and changed no cell. Detailed routing reached 0 markers; setup
+  -0.0 ps at SS and hold +8.0 ps at FF after it, and +9.5 ps at SS after 2 Vt
+  swaps.
+- ``scripts/check_rules.tcl`` on ``final.odb``: 0 / 0 / 0 (104 trunk nets,
+  2,142 pin access segments).
+- ``signoff run signoff/lzm_engine.toml`` on it (04:04 to 04:11, from the
+  scratch checkout, so ``lock`` read no locked limits): SIGNOFF FAIL, 26
+  checks passed, ``routing`` and ``electrical`` failed only on their pending
+  rows (``lzm_engine:routing:rules/*/M2``, ``lzm_engine:electrical:slew/*/SS``),
+  under which nothing failed; every other item of both checks passed, as
+  did ``drc`` (44 of 220 windows), ``lvs``, ``slack``, ``clocks``, ``ir`` and
+  ``record`` (16 of 16). Figures: setup +9.5 ps at SS, hold +8.0 ps at FF,
+  wire 421,770 um, power 151.06 mW, die 21,033 um2, 24,923 cells. The rows
+  and the rule check's row are removed with this record.
+
+Not run
+-------
+
+- ``make signoff`` whole on any commit of this record: B0 and B1 were
+  stopped in the engine's ECO, and T2 was made in a scratch folder from B1's
+  global route.
+- A top on T2's engine, its ``signoff`` run and the own checks at the top
+  (flat timing, top drop, scan shift).
+- ``signoff run --release``.

@@ -455,3 +455,12 @@ database and commit.
      - route stage: 1 router marker (M2 short at the token FIFO's output gate)
      - -
      - 0 / - / - (route stage)
+   * - Engine closure fixes, trial T2 (Engine closure fixes, commit ``be3d030``)
+     - ``lzm_engine``
+     - GDS and views; ``signoff`` whole
+     - -25.8 / -33.0 routed; -0.0 / 0 after the ECO; +9.5 / 0 after 2 Vt swaps; ``signoff`` +9.5
+     - +1.3 at FF routed; +8.0 after the ECO; ``signoff`` +8.0
+     - 0
+     - 0 router markers; ``signoff`` routing, drc, electrical pass (only their stale pending rows failed)
+     - 24,923 cells
+     - 0 / 0 / 0

@@ -33,6 +33,8 @@ one commit has run `make signoff` whole.
 - `route.guide` is an output of the engine's global route stage and an input of the trunk stage.
 - The trunk stage blocks M2 36 nm around the pins of its cells that are on no trunk net, so that the trunk ends clear
   of the signal wires' line ends there (run record Engine closure fixes).
+- An engine built with these changes (trial T2, scratch folder) passes `routing`, `drc` and `electrical` and rules
+  0 / 0 / 0; the engine's rows in `signoff/pending` are removed.
 
 ## 1.0
 

@@ -116,10 +116,14 @@ each stopped in the engine's ECO; neither reached a `signoff` run.
 - The held trunk shapes are now grown by the end-of-line keep-out's reach (14 nm on M2). The signal router on
   `de96917` then kept one M2 short where the engine E1 markers had been: the trunk's via stack at the token FIFO's
   output clock gate ended 18 nm from the gate enable's M2 on the same track. The trunk stage now blocks M2 around
-  the pins of its cells that are on no trunk net; an engine trial with that fix is in the record.
+  the pins of its cells that are on no trunk net.
 - The ECO now runs `repair_design` a second time on the routed parasitics read again (for `select1[6]`).
-- The open items stand in `signoff/pending`; no build of one commit has run `make signoff` whole since release
-  1.0.
+- Engine trial T2, from `de96917`'s global route with `be3d030`'s trunk stage, in a scratch folder: rules 0 / 0 / 0
+  on `final.odb`, and `signoff` whole passed 26 checks and failed only on the rows of `signoff/pending` that no
+  longer had a miss under them (now removed): `routing`, `drc` and `electrical` pass, setup +9.5 ps at SS, hold
+  +8.0 ps at FF.
+- No top has been built on that engine, and no build of one commit has run `make signoff` whole since release 1.0.
+  The top's open rows stand in `signoff/pending`.
 
 Also open: paths through the register files, the power and the drop rest on the register files' typical-only
 views.

@@ -651,6 +651,16 @@ M5 is a clock layer, a cell is clear when M5 has a track of its grid for
 each of its trunk pins inside its outline, with the trunk rule's spacing
 (48 nm) and half a wire from every strap.
 
+The top's global route stage (``flow/global_route_top.tcl``) keeps the
+trunk cells where its tree stage put them: each repair round locks them
+while it legalizes the round's new and resized cells, and then moves any
+trunk cell that stands on an M5 strap off it as the tree stage does. A
+trunk cell under an M5 strap pair takes its via stack into the 72 nm gap
+between the two straps, where M5 needs 72 nm of spacing from a 0.12 um
+strap (the technology's spacing table), and the trunk stage leaves a
+spacing marker to both straps that the later stages hold (run record Top
+trunk cells in the global route).
+
 After routing, ``flow/route.tcl`` runs ``scripts/check_rules.tcl`` on
 ``route_unfilled.odb`` and copies its rule (a) lines into the log.
 

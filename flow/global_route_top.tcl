@@ -119,11 +119,21 @@ report_slack global
 # hold buffer, and with hold at -150 ps at FF on the global routes (scan inputs of the token skid
 # registers) one round had not ended after 25 minutes. Hold is repaired on the routed database,
 # where extracted parasitics need no such update.
+# The trunk's cells stay where the tree stage put them, clear of the M5 straps (flow/trunk_place.tcl):
+# the legalization of a round's new and resized cells may move any placed cell, and the trunk stage
+# blocks M5 outside the trunk's cells, so a trunk cell under a strap pair takes its via stack into
+# the 72 nm gap between the straps, where M5's spacing to a 0.12 um strap is 72 nm. They are locked
+# while the round is legalized, and any trunk cell that then stands on a strap is moved off it.
+source flow/trunk_place.tcl
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_route -start_incremental
   repair_design -max_wire_length $max_wire_length
   repair_timing -setup -setup_margin $route_setup_margin -max_utilization $route_max_utilization
+  set locked [lmap inst [trunk_cells] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  puts "Trunk cells held in round $round: [llength $locked]; moved off the M5 straps: [clear_trunk_cells_of_straps [trunk_cells] M5 1]"
   global_connect
   global_route -end_incremental
   # The incremental route takes the trunk nets that the round moves off the clock layers again, so

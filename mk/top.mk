@@ -26,7 +26,7 @@ build/lzm_top/cts.odb: build/lzm_top/detail.odb flow/cts_top.tcl flow/trunk_plac
 
 # Global routing with repair, then the clock nets into the engines alone on the clock layers,
 # then detailed routing on the merged guides
-build/lzm_top/global_route.odb build/lzm_top/signal.guide &: build/lzm_top/cts.odb flow/global_route_top.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc
+build/lzm_top/global_route.odb build/lzm_top/signal.guide &: build/lzm_top/cts.odb flow/global_route_top.tcl flow/trunk_place.tcl $(RULES) $(COMMON) constraints/lzm_top_func.sdc
 	$(call run_step,lzm_top,global_route,LEVEL=lzm_top $(OPENROAD) flow/global_route_top.tcl,build/lzm_top/global_route.odb build/lzm_top/signal.guide)
 	@grep -E "^(global|round [0-9]) " build/lzm_top/logs/global_route.log
 

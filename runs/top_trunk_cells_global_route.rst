@@ -1,0 +1,51 @@
+Top trunk cells in the global route
+===================================
+
+Runs on the top's two M5 spacing misses of ``make signoff`` on commit
+``cf81a40`` from a clean checkout: ``lzm_top:drc:rule/M5.S.1`` (2 markers
+at (331.27, 24.22) and (331.29, 24.22) um) and
+``lzm_top:routing:rules/Metal_Spacing/M5`` (``VDD`` and ``VSS`` against
+``clock_spine_branch_west_net`` at (331.279, 24.223) and (331.231, 24.223)
+um). Times are UTC on 2026-12-25, on 15 cores, with every flow stage at
+four threads (eight in detailed routing).
+
+Trials X1 and X2: the top on the engine's global route
+------------------------------------------------------
+
+The top needs the routed engine's views, which take about three hours to
+build, so the cause was found on a stand-in: the engine of commit
+``cf81a40`` built to its global route (build B below), with its views
+written from ``global_route.odb`` with the built tree propagated and global
+route parasitics (a scratch change to ``flow/abstract.tcl``, not committed;
+the layout abstract from the same database). Each top was made stage by
+stage as ``make`` runs them, in a scratch build folder. Both trials share
+the top's stages up to its tree stage.
+
+- Tree stage: 12 of the 18 trunk cells moved off the M5 straps, among them
+  the delay stage ``clock_delay11090`` (``BUFx2_ASAP7_75t_L``) on the spine's
+  west branch, left at x 331.506 to 331.776 um, y 23.490 um, 0.099 um east
+  of the ``VDD`` strap at 331.287 to 331.407 um. All 18 clear after the
+  stage.
+- X1, global route stage of ``cf81a40``: after the two repair rounds the
+  delay stage stood at x 331.128 to 331.398 um, y 24.030 um, under the strap
+  pair (``VSS`` at 331.095 to 331.215 um, ``VDD`` at 331.287 to 331.407 um),
+  the one trunk cell of 18 on a strap: the trunk cells were not held while
+  each round's ``detailed_placement`` legalized the new and resized cells
+  around them, and it moved this one. The trunk
+  stage's first round left two Metal Spacing markers on M5, ``VDD`` and
+  ``VSS`` against ``clock_spine_branch_west_net``, at (331.272, 24.147) to
+  (331.287, 24.235) um and (331.215, 24.147) to (331.248, 24.235) um: the
+  net's M5 (24 nm wide at 331.248 to 331.272 um) lies in the 72 nm gap
+  between the straps, 33 nm from ``VSS`` and 15 nm from ``VDD``, where the
+  technology's spacing table asks 72 nm next to a 0.12 um strap. Round 2
+  routed the net again alone and kept the markers, so round 1's routes stood.
+  These are the places and the nets of the two misses of the clean
+  ``cf81a40`` build.
+- X2, global route stage of this record's commit (the trunk cells locked
+  while each repair round legalizes, then any trunk cell on an M5 strap
+  moved off it): 18 trunk cells held in each round, 0 moved. The trunk
+  stage's first round: 0 markers, 0 nets outside their own cells.
+
+The fix is in the top's global route stage alone; the engine's stages and
+their inputs are unchanged, so an engine built on ``cf81a40`` is kept by
+digest.

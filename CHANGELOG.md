@@ -35,6 +35,9 @@ one commit has run `make signoff` whole.
   of the signal wires' line ends there (run record Engine closure fixes).
 - An engine built with these changes (trial T2, scratch folder) passes `routing`, `drc` and `electrical` and rules
   0 / 0 / 0; the engine's rows in `signoff/pending` are removed.
+- The top's global route stage holds the trunk cells while each repair round legalizes, and moves any trunk cell
+  on an M5 strap off it, so that no trunk via stack stands between two M5 straps (run record Top trunk cells in
+  the global route).
 
 ## 1.0
 

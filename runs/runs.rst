@@ -464,3 +464,30 @@ database and commit.
      - 0 router markers; ``signoff`` routing, drc, electrical pass (only their stale pending rows failed)
      - 24,923 cells
      - 0 / 0 / 0
+   * - Top trunk cells in the global route, trial X1 (Top trunk cells in the global route, commit ``cf81a40``; engine views from its global route)
+     - ``lzm_top``
+     - trunk stage
+     - -16.9 / -23.3 global route
+     - -10.1 at FF global route
+     - 0
+     - trunk stage: 2 M5 Metal Spacing markers, ``VDD`` and ``VSS`` against ``clock_spine_branch_west_net``
+     - -
+     - -
+   * - Top trunk cells in the global route, trial X2 (Top trunk cells in the global route, commit ``d86b4d8``; engine views from its global route)
+     - ``lzm_top``
+     - trunk stage
+     - -8.6 / -12.6 global route
+     - -10.7 at FF global route
+     - 0
+     - trunk stage: 0 markers
+     - -
+     - -
+   * - Top trunk cells in the global route, build B (Top trunk cells in the global route, ``make signoff`` on commit ``ec2790f``)
+     - ``lzm_top``
+     - ECO; ``make signoff`` not finished
+     - -31.7 / -62.6 global route; +20.9 / 0 routed; +22.4 / 0 after the ECO
+     - +1.3 at FF global route; -0.9 routed; +13.6 after the ECO
+     - 0
+     - trunk stage 0 markers; route stage 0 router markers; ECO 0
+     - -
+     - 0 / - / - (route stage)

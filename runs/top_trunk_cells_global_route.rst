@@ -49,3 +49,37 @@ the top's stages up to its tree stage.
 The fix is in the top's global route stage alone; the engine's stages and
 their inputs are unchanged, so an engine built on ``cf81a40`` is kept by
 digest.
+
+Build B: ``make signoff`` on the fix
+------------------------------------
+
+The engine was built from an empty build folder on commit ``cf81a40``
+(09:45 to 13:33: synthesis to GDS and views), into the folder in which
+``make signoff`` then ran on commit ``ec2790f`` (from 13:33). The fix
+changes no input of an engine stage, so ``make signoff`` kept every engine
+stage by digest; the top was built from synthesis.
+
+- Engine (the same figures as trial T2 of the run record Engine closure
+  fixes): ECO from setup -25.8 / -33.0 ps at SS and hold +1.3 ps at FF to
+  -0.0 ps and +8.0 ps, +9.5 ps at SS after the Vt swaps. ``signoff run
+  signoff/lzm_engine.toml`` on it in a folder of its own (13:34 to 13:53):
+  SIGNOFF PASS, 29 checks; setup +9.5 ps SS, hold +8.0 ps FF, IR 0.385%,
+  clock skew 56.7 ps, port skew 42.5 ps, die 21,033 um2, 24,923 cells.
+- Top tree stage: 11 of 18 trunk cells moved off the M5 straps; the west
+  branch's delay stage ``clock_delay11101`` stands at x 331.506 to 331.776
+  um, y 24.030 um.
+- Top global route stage: 18 trunk cells held in each of the two repair
+  rounds, 0 moved; all 18 clear of the straps after the stage (the delay
+  stage where the tree stage put it). Setup -31.7 ps at SS and hold +1.3 ps
+  at FF after round 2.
+- Top trunk stage: 0 markers and 0 nets outside their own cells after round
+  1.
+- Top route stage: 0 router markers; rule (a) 0 on ``route_unfilled.odb``.
+- Top ECO: from setup +20.9 ps at SS and hold -0.9 ps at FF to +22.4 ps and
+  +13.6 ps; its detailed routing ended at 0 markers.
+
+``make signoff`` was still running when this record was written (15:15, in
+the top's Vt swap and final stages), so neither the top's ``signoff`` run
+nor the own checks of this build are recorded here, and the two items of
+the clean ``cf81a40`` build have not yet been read in a ``signoff`` run of
+the fixed top. The trunk stage, where both markers arose, reads none.

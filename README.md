@@ -122,8 +122,19 @@ each stopped in the engine's ECO; neither reached a `signoff` run.
   on `final.odb`, and `signoff` whole passed 26 checks and failed only on the rows of `signoff/pending` that no
   longer had a miss under them (now removed): `routing`, `drc` and `electrical` pass, setup +9.5 ps at SS, hold
   +8.0 ps at FF.
-- No top has been built on that engine, and no build of one commit has run `make signoff` whole since release 1.0.
-  The top's open rows stand in `signoff/pending`.
+- Built from an empty folder on `cf81a40`, the same engine passes `signoff` whole (SIGNOFF PASS, 29 checks; record
+  Top trunk cells in the global route).
+
+Record Top trunk cells in the global route: a top built on `cf81a40` failed `drc` (M5.S.1) and `routing` (M5
+spacing) at (331.27, 24.22) um, where the global route's repair rounds had legalized a delay stage of the spine's
+west branch back under an M5 strap pair and the trunk stage put its via stack between the two straps. The global
+route stage now holds the trunk cells while it legalizes and moves any trunk cell on a strap off it. On the top of
+`make signoff` on `ec2790f` the trunk, route and ECO stages read 0 router markers, rule (a) 0, and setup +22.4 ps
+at SS and hold +13.6 ps at FF after the ECO. That run had not finished when the record was written: the fixed top
+has no `signoff` verdict yet, and no build of one commit has finished `make signoff` since release 1.0.
+`signoff/pending` holds no row: the top's `levels` row outlived its miss once the engine passed, and its M3.S.6 row
+named markers inside the outlines of an engine that no build holds now; the top's `drc` has not yet run on this
+engine.
 
 Also open: paths through the register files, the power and the drop rest on the register files' typical-only
 views.

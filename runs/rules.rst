@@ -217,3 +217,31 @@ Manufacturability rules of the flow notes).
      - 0
      - 0
      - 0
+   * - ``lzm_engine``
+     - ``build/lzm_engine/route_unfilled.odb`` (log 2026-12-25 12:22:42)
+     - Top trunk cells in the global route
+     - ``cf81a40``
+     - 0
+     - 0
+     - 0
+   * - ``lzm_top``
+     - ``build/lzm_top/route_unfilled.odb`` (log 2026-12-25 14:32:12)
+     - Top trunk cells in the global route
+     - ``ec2790f``
+     - 0
+     - 0
+     - 0
+   * - ``lzm_engine``
+     - ``build/lzm_engine/final.odb`` (log 2026-12-25 19:30:38)
+     - Sign-off on the trunk cell fix
+     - ``cf81a40``
+     - 0
+     - 0
+     - 0
+   * - ``lzm_top``
+     - ``build/lzm_top/final.odb`` (log 2026-12-25 19:33:00)
+     - Sign-off on the trunk cell fix
+     - ``ec2790f``
+     - 0
+     - 0
+     - 0

@@ -484,10 +484,28 @@ database and commit.
      - -
    * - Top trunk cells in the global route, build B (Top trunk cells in the global route, ``make signoff`` on commit ``ec2790f``)
      - ``lzm_top``
-     - ECO; ``make signoff`` not finished
+     - GDS and views (``signoff`` in the rows below)
      - -31.7 / -62.6 global route; +20.9 / 0 routed; +22.4 / 0 after the ECO
      - +1.3 at FF global route; -0.9 routed; +13.6 after the ECO
      - 0
      - trunk stage 0 markers; route stage 0 router markers; ECO 0
      - -
      - 0 / - / - (route stage)
+   * - Sign-off on the trunk cell fix, build B engine (``make signoff`` on commit ``3b325b6``; engine stages of ``cf81a40``)
+     - ``lzm_engine``
+     - ``signoff`` whole: SIGNOFF PASS, 29 checks
+     - +9.5 / 0
+     - +19.7 / +8.0
+     - 0
+     - ``signoff`` drc 0 judged markers in 44 of 220 windows; routing 0
+     - 4,970.0 + 112.6 taps
+     - 0 / 0 / 0
+   * - Sign-off on the trunk cell fix, build B top (``make signoff`` on commit ``3b325b6``; top stages of ``ec2790f``)
+     - ``lzm_top``
+     - ``signoff`` whole: SIGNOFF PASS, 30 checks; every own check passes
+     - +22.4 / 0 (flat +10.0 / 0)
+     - +35.6 / +13.6 (flat +23.8 / +8.0)
+     - 0
+     - ``signoff`` drc 0 judged markers in 289 of 1,445 windows; routing 0
+     - 3,792.6 + 298.7 taps
+     - 0 / 0 / 0

@@ -401,6 +401,7 @@ stage.
 The scan shift simulation (``scripts/check_scan_shift.sh lzm_top``) passed
 through all 20 top chains of the final netlist (2,994 scan flops, 1,348
 shift cycles); the engine's 4 chains passed on its unchanged final netlist
-in the record Closure rebuild. ``runs/lzm_top_routed.png`` is this build's
-``build/lzm_top/reports/final.png`` (``make lzm_top-picture``,
-``flow/picture.tcl``).
+in the record Closure rebuild. ``runs/lzm_top_routed.png`` held this
+build's ``build/lzm_top/reports/final.png`` (``make lzm_top-picture``,
+``flow/picture.tcl``) until the record Sign-off on the trunk cell fix
+replaced it.

@@ -78,8 +78,6 @@ stage by digest; the top was built from synthesis.
 - Top ECO: from setup +20.9 ps at SS and hold -0.9 ps at FF to +22.4 ps and
   +13.6 ps; its detailed routing ended at 0 markers.
 
-``make signoff`` was still running when this record was written (15:12, in
-the top's Vt swap and final stages), so neither the top's ``signoff`` run
-nor the own checks of this build are recorded here, and the two items of
-the clean ``cf81a40`` build have not yet been read in a ``signoff`` run of
-the fixed top. The trunk stage, where both markers arose, reads none.
+The ``signoff`` runs and the own checks of this build, made when
+``make signoff`` went on in the same folder, are in the record Sign-off on
+the trunk cell fix.

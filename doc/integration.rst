@@ -667,8 +667,9 @@ The rule check counts 0 shapes on the reserved tracks at both levels (rule
 Known limits
 ------------
 
-The first item stands open in ``signoff/pending`` with its figures;
-the others are limits of the views and of the models.
+The first two items are misses of release 1.0; both pass on build B of the
+run record Sign-off on the trunk cell fix, which is not a release. The
+others are limits of the views and of the models.
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,10 @@
 
 ## Unreleased
 
-Work towards release 1.1 on the open items of 1.0 (run record Trunk routing build). Not released: no build of
-one commit has run `make signoff` whole.
+Work towards release 1.1 on the open items of 1.0 (run record Trunk routing build). Not released. `make signoff`
+on commit `3b325b6` gives SIGNOFF PASS at both levels and every own check passes (run record Sign-off on the trunk
+cell fix), on stages built from empty on earlier commits and kept by their digests; a run from an empty folder on
+one commit has not finished.
 
 - Trunk clock routing: a stage of its own (`flow/route_trunk.tcl`) routes the trunk clock nets in detail first and
   alone, with the layers below the clock layers blocked outside their cells, and the signal routing and the ECO

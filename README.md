@@ -19,7 +19,7 @@ routed engine is pictured in `runs/lzm_engine_routed.png` (same record).
 The figures below come from build B (run record Sign-off on the trunk cell fix): `make signoff` on commit `3b325b6`
 gave SIGNOFF PASS on both levels (engine 29 checks, top 30) and every own check passed. The engine's stages were
 built in that build folder from empty on commit `cf81a40` and the top's on `ec2790f`; `make` kept them by their
-digests on `3b325b6`, whose changes since are documents only. The bench, mutant and coverage figures come from the
+digests on `3b325b6` (no input of an engine stage changed after `cf81a40`, and only documents after `ec2790f`). The bench, mutant and coverage figures come from the
 same `signoff` runs. Paths that touch the register files rest on their typical-only view, so those figures and the
 power are estimates.
 

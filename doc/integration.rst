@@ -667,9 +667,10 @@ The rule check counts 0 shapes on the reserved tracks at both levels (rule
 Known limits
 ------------
 
-The first two items are misses of release 1.0; both pass on build B of the
-run record Sign-off on the trunk cell fix, which is not a release. The
-others are limits of the views and of the models.
+The first two items are misses of release 1.0; both pass on build D of the
+run record Sign-off on the trunk cell fix, which is not a release. The third
+is a miss of build D's top. The others are limits of the views and of the
+models.
 
 .. list-table::
    :header-rows: 1
@@ -688,6 +689,12 @@ others are limits of the views and of the models.
        0.41% and 0.38% on the trunk routing build's routed top with the
        cells' power spread evenly, not run with ``signoff``'s instance power
      - Release 1.0 and Trunk routing build, ``scripts/check_top_drop.tcl``
+   * - Slew at the top's ``net6675`` (152 loads on one placement buffer)
+     - 0.346 ns at SS, 0.340 ns at TT and 0.355 ns at FF against 0.32 ns, at
+       58, 41 and 70 pins; the ECO's routes of the net are not read for slew
+       (``signoff/pending``)
+     - Sign-off on the trunk cell fix, build D, top ``signoff``
+       ``electrical``
    * - The top's Liberty views
      - written by ``write_timing_model`` alone, without the constraints'
        5% derates and at zero input slew, so optimistic by about the

@@ -245,3 +245,17 @@ Manufacturability rules of the flow notes).
      - 0
      - 0
      - 0
+   * - ``lzm_engine``
+     - ``build/lzm_engine/final.odb`` (log 2026-12-26 04:11:09)
+     - Sign-off on the trunk cell fix
+     - ``5b46a14``
+     - 0
+     - 0
+     - 0
+   * - ``lzm_top``
+     - ``build/lzm_top/final.odb`` (log 2026-12-26 04:12:49)
+     - Sign-off on the trunk cell fix
+     - ``5b46a14``
+     - 0
+     - 0
+     - 0

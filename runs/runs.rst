@@ -509,3 +509,30 @@ database and commit.
      - ``signoff`` drc 0 judged markers in 289 of 1,445 windows; routing 0
      - 3,792.6 + 298.7 taps
      - 0 / 0 / 0
+   * - Sign-off on the trunk cell fix, build C (``make signoff`` on commit ``3b325b6`` from an empty folder)
+     - both
+     - top ECO stage; ended by the machine's shutdown, no verdict (its stage files as far as the top's route stage equal build B's)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Sign-off on the trunk cell fix, build D engine (``make signoff`` on commit ``5b46a14`` from an empty folder)
+     - ``lzm_engine``
+     - ``signoff`` whole: SIGNOFF PASS, 29 checks (the same layout and figures as build B)
+     - +9.5 / 0
+     - +19.7 / +8.0
+     - 0
+     - ``signoff`` drc 0 judged markers in 44 of 220 windows; routing 0
+     - 4,970.0 + 112.6 taps
+     - 0 / 0 / 0
+   * - Sign-off on the trunk cell fix, build D top (``make signoff`` on commit ``5b46a14`` from an empty folder)
+     - ``lzm_top``
+     - ``signoff`` whole: SIGNOFF FAIL, 29 passed, electrical failed (slew on ``net6675``, 0.346 ns at SS against 0.32)
+     - +17.8 / 0 (flat +10.0 / 0)
+     - +34.4 / +13.6 (flat +23.8 / +8.0)
+     - 0
+     - ``signoff`` drc 0 judged markers in 289 of 1,445 windows, none M5.S.1 or M3.S.6; routing 0
+     - 3,792.9 + 298.7 taps
+     - 0 / 0 / 0

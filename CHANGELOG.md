@@ -3,9 +3,9 @@
 ## Unreleased
 
 Work towards release 1.1 on the open items of 1.0 (run record Trunk routing build). Not released. `make signoff`
-on commit `3b325b6` gives SIGNOFF PASS at both levels and every own check passes (run record Sign-off on the trunk
-cell fix), on stages built from empty on earlier commits and kept by their digests; a run from an empty folder on
-one commit has not finished.
+on commit `5b46a14` from an empty build folder (run record Sign-off on the trunk cell fix, build D) gives SIGNOFF
+PASS on the engine and SIGNOFF FAIL on the top, on slew at one net after the ECO (`signoff/pending`); the top's
+`drc` and `routing` pass.
 
 - Trunk clock routing: a stage of its own (`flow/route_trunk.tcl`) routes the trunk clock nets in detail first and
   alone, with the layers below the clock layers blocked outside their cells, and the signal routing and the ECO

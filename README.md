@@ -9,19 +9,18 @@ hardened partition placed four times under `lzm_top`, with 80 register file macr
 
 ![lzm_top routed](runs/lzm_top_routed.png)
 
-The routed top of the build of record (run record Sign-off on the trunk cell fix): four engines in a row over the
+The routed top of build D, the run of record (run record Sign-off on the trunk cell fix): four engines in a row over the
 south band, which holds the input steering, the sixteen staging register files and their control; the token skid
 buffers sit in the north band under the token pins, and the AXI4-Lite registers and scan pins on the west edge. The
 routed engine is pictured in `runs/lzm_engine_routed.png` (same record).
 
 ## Targets and results
 
-The figures below come from build B (run record Sign-off on the trunk cell fix): `make signoff` on commit `3b325b6`
-gave SIGNOFF PASS on both levels (engine 29 checks, top 30) and every own check passed. The engine's stages were
-built in that build folder from empty on commit `cf81a40` and the top's on `ec2790f`; `make` kept them by their
-digests on `3b325b6` (no input of an engine stage changed after `cf81a40`, and only documents after `ec2790f`). The bench, mutant and coverage figures come from the
-same `signoff` runs. Paths that touch the register files rest on their typical-only view, so those figures and the
-power are estimates.
+The figures below come from build D (run record Sign-off on the trunk cell fix): `make signoff` on commit `5b46a14`
+from a new clone into an empty build folder gave SIGNOFF PASS on the engine (29 checks) and SIGNOFF FAIL on the top
+(29 checks pass, `electrical` fails on slew; see Status). The bench, mutant and coverage figures come from the same
+`signoff` runs. Paths that touch the register files rest on their typical-only view, so those figures and the power
+are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -32,16 +31,16 @@ power are estimates.
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (survivors explained in the specification) | top `signoff` mutants |
 | Line and branch coverage | 90% (from RTL freeze) | 100% at both levels | `signoff` coverage |
 | Engine cells | about 28,000 (ceiling 56,000) | 27,608 synthesised; 34,226 placed and routed without taps and fill (3,863 taps) | `signoff` size, `scripts/check_vt_mix.tcl` |
-| Top cells of its own | about 15,000 (ceiling 30,000) | 16,963 synthesised; 27,471 placed and routed without taps and fill (10,242 taps) | `signoff` size, `scripts/check_vt_mix.tcl` |
+| Top cells of its own | about 15,000 (ceiling 30,000) | 16,963 synthesised; 27,474 placed and routed without taps and fill (10,242 taps) | `signoff` size, `scripts/check_vt_mix.tcl` |
 | Engine setup / hold, routed | 0 ps | +9.5 ps at SS / +8.0 ps at FF | engine `signoff` slack |
-| Top setup / hold, routed (engines through their views) | 0 ps | +22.4 ps at SS / +13.6 ps at FF | top `signoff` slack |
-| Flat setup / hold across the hierarchy | 0 ps | +10.0 ps at SS / +8.0 ps at FF (hold +23.8 ps at SS, setup +146.1 ps at FF) | `scripts/check_flat_timing.tcl` |
-| Clock skew across the hierarchy | at most 100 ps | `clk` 80.3 ps at SS, 67.0 ps at FF; `axil_clk` 75.6 / 13.4 ps | `scripts/check_flat_timing.tcl` |
+| Top setup / hold, routed (engines through their views) | 0 ps | +17.8 ps at SS / +13.6 ps at FF | top `signoff` slack |
+| Flat setup / hold across the hierarchy | 0 ps | +10.0 ps at SS / +8.0 ps at FF (hold +23.8 ps at SS, setup +146.4 ps at FF) | `scripts/check_flat_timing.tcl` |
+| Clock skew across the hierarchy | at most 100 ps | `clk` 80.6 ps at SS, 67.3 ps at FF; `axil_clk` 75.4 / 13.3 ps | `scripts/check_flat_timing.tcl` |
 | Engine clock skew | about 40 ps inside the engine (plan) | 56.7 ps (`signoff` clocks, SS); port skew 42.5 ps against 45.45 ps | engine `signoff` clocks |
-| Top port skew | 45.45 ps (`clk`), 90.9 ps (`axil_clk`) | 18.0 ps / 64.3 ps at SS | top `signoff` clocks |
-| Clock arrival at the registers, SS / TT / FF | (for the chip's tree) | engine 292.8 / 212.3 / 167.2 ps; top `clk` 477.8 / 365.3 / 300.1 ps | `signoff` clocks |
-| Clock-pin slew at TT | at most 60 ps | engine 52.1 ps, top 47.4 ps | `signoff` clocks |
-| Slew, every pin | at most 0.32 ns (60 ps at the engine inputs, the views' limit) | pass at both levels; worst engine input 59.2 ps at SS | `signoff` electrical |
+| Top port skew | 45.45 ps (`clk`), 90.9 ps (`axil_clk`) | 18.1 ps / 64.1 ps at SS | top `signoff` clocks |
+| Clock arrival at the registers, SS / TT / FF | (for the chip's tree) | engine 292.8 / 212.3 / 167.2 ps; top `clk` 477.6 / 365.1 / 300.0 ps | `signoff` clocks |
+| Clock-pin slew at TT | at most 60 ps | engine 52.1 ps, top 47.6 ps | `signoff` clocks |
+| Slew, every pin | at most 0.32 ns (60 ps at the engine inputs, the views' limit) | engine pass (worst 0.3169 ns at SS); top fails: `net6675`, 58 pins over at SS, worst 0.346 ns at SS and 0.355 ns at FF (listed in `signoff/pending`); worst engine input 59.2 ps at SS | `signoff` electrical |
 | Engine IR drop | at most 0.5% | 0.370% VDD, 0.385% VSS | engine `signoff` ir |
 | Top IR drop | at most 2.5% | 2.22% VDD, 2.40% VSS (16.8 mV), each engine fed at its 19 M6 pins | top `signoff` ir |
 | Top drop, engines fed along their pins (own check) | at most 2.5% | 1.53% VDD, 1.74% VSS (12.16 mV), with `signoff`'s power | `scripts/check_top_drop.tcl` |
@@ -57,18 +56,23 @@ power are estimates.
 
 ## Status
 
-In `make signoff` on commit `3b325b6` (build B) both levels give SIGNOFF PASS and every own check passes, and
-`signoff/pending` holds no row. The top's `drc` (no M5.S.1 or M3.S.6 marker, in a draw of windows that includes the
-places of the earlier markers) and `routing` (0 violations) pass on the flow that holds the trunk cells through the
-global route's repair rounds.
+The design is not signed off. In `make signoff` on commit `5b46a14` from a new clone into an empty build folder
+(build D, run record Sign-off on the trunk cell fix) the engine gives SIGNOFF PASS and the top SIGNOFF FAIL: 29 of
+its checks pass and `electrical` fails on slew. One net, `net6675` (a BUFx10 placement buffer with 152 loads in the
+south band under engine 3), reads up to 0.346 ns at SS and 0.355 ns at FF against 0.32 ns, at 58 and 70 pins. The
+cause lies in the ECO that both levels run: it routes every signal net again and reads no slew on the routes that
+it makes, while its slew repair read the route stage's routes, on which the net reads 250.8 ps. The engine passes
+on the same ECO with 3.1 ps of slew to spare (0.3169 ns). The item stands in `signoff/pending` until the ECO reads
+the slews of its own routes and the design is built and signed off again.
 
-The statement of work asks for that result from one run that rebuilds every level from a clean checkout. Build B's
-stages were not built by the run on `3b325b6`: its folder was filled from empty by `make signoff` on `cf81a40`
-(engine) and `ec2790f` (top), and the run on `3b325b6` kept them by their digests. Build C, `make signoff` of
-`3b325b6` from a new clone into an empty build folder, has not finished (the run record Sign-off on the trunk cell
-fix gives where it stood), so the design is not yet signed off by that definition.
+On the same build the top's `drc` (no M5.S.1 or M3.S.6 marker, in a draw of windows that includes the places of the
+earlier markers) and `routing` (0 violations) pass, and every own check passes on build D's databases (the same commands as `make signoff`'s, run beside it).
 
-Release 1.0 (commit `676429d`, run record Release 1.0) is the last release. Build B is not a release: `signoff`
+Build D's engine repeats build B's (the same `signoff` figures and the same layout picture), but build D's top routes
+differ from build B's from the route stage on, with the same stage inputs and thread counts on another machine; the
+cause is not known.
+
+Release 1.0 (commit `676429d`, run record Release 1.0) is the last release. Build D is not a release: `signoff`
 has not run on it with `--release` or `--record`, and its figures are not in `runs/signoff.csv`.
 
 Also open: paths through the register files, the power and the drop rest on the register files' typical-only

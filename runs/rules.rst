@@ -246,14 +246,28 @@ Manufacturability rules of the flow notes).
      - 0
      - 0
    * - ``lzm_engine``
-     - ``build/lzm_engine/final.odb`` (log 2026-12-26 04:11:09)
+     - ``build/lzm_engine/route_unfilled.odb`` (log 2026-12-26 00:55:53)
+     - Sign-off on the trunk cell fix
+     - ``5b46a14``
+     - 0
+     - 0
+     - 0
+   * - ``lzm_engine``
+     - ``build/lzm_engine/final.odb`` (log 2026-12-26 04:35:32)
      - Sign-off on the trunk cell fix
      - ``5b46a14``
      - 0
      - 0
      - 0
    * - ``lzm_top``
-     - ``build/lzm_top/final.odb`` (log 2026-12-26 04:12:49)
+     - ``build/lzm_top/route_unfilled.odb`` (log 2026-12-26 02:25:56)
+     - Sign-off on the trunk cell fix
+     - ``5b46a14``
+     - 0
+     - 0
+     - 0
+   * - ``lzm_top``
+     - ``build/lzm_top/final.odb`` (log 2026-12-26 04:36:56)
      - Sign-off on the trunk cell fix
      - ``5b46a14``
      - 0

@@ -264,8 +264,9 @@ one commit from an empty folder.
      - SIGNOFF FAIL: 29 passed; failed: electrical; not applicable: frozen,
        antenna, rebuilt, faults
    * - own checks
-     - from 04:16
-     - not ended when this record was written
+     - 04:16 to 04:51
+     - every one PASS; the run ended with "make signoff: 1 steps failed"
+       (``signoff-lzm_top``)
 
 While the top was being built, ``signoff run signoff/lzm_engine.toml`` ran
 on the same engine into a folder of its own (``-j 6``, 01:58 to 02:09) and
@@ -298,10 +299,10 @@ violations, 0 shorts and 0 of 34,965 nets open.
 Own checks
 ~~~~~~~~~~
 
-The commands of ``make signoff``'s own checks (``mk/signoff.mk``) ran on
-build D's databases beside the run, from 03:53 to 04:28, in a second clone
-of ``5b46a14`` whose build folder links to build D's level folders and keeps
-its own checks folder. Every one passed:
+``make signoff``'s own checks on build D's two ``final.odb`` databases,
+04:16 to 04:51, every one PASS (the same commands, run beside it from 03:53
+to 04:28 in a second clone whose build folder links to build D's level
+folders, gave the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +334,8 @@ its own checks folder. Every one passed:
    * - ``check-vt-mix-lzm_engine`` / ``check-vt-mix-lzm_top``
      - SLVT 6.8% of 34,226 cells / 10.0% of 27,474 cells (limit 25%)
 
-``make signoff``'s own steps, which began at 04:16, had not ended when
-this record was written.
+``make signoff`` on ``5b46a14`` took 5 h 10 min from the empty folder to its
+list of steps (23:41 to 04:51).
 
 The top's miss: slew on ``net6675``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -66,7 +66,7 @@ on the same ECO with 3.1 ps of slew to spare (0.3169 ns). The item stands in `si
 the slews of its own routes and the design is built and signed off again.
 
 On the same build the top's `drc` (no M5.S.1 or M3.S.6 marker, in a draw of windows that includes the places of the
-earlier markers) and `routing` (0 violations) pass, and every own check passes on build D's databases (the same commands as `make signoff`'s, run beside it).
+earlier markers) and `routing` (0 violations) pass, and every own check of the run passes.
 
 Build D's engine repeats build B's (the same `signoff` figures and the same layout picture), but build D's top routes
 differ from build B's from the route stage on, with the same stage inputs and thread counts on another machine; the
